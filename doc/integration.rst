@@ -9,23 +9,30 @@ Burgee-SRM integration notes
 1 Deliverable
 =============
 
-``srm_chip`` is a complete die with its pad ring, seal ring and fill. The
-views that the Makefile is to build for integration are listed below; the
-``make handoff`` target that builds them comes with the routed layout and
-does not exist yet. None of them is committed.
+``srm_chip`` is a complete die with its pad ring, seal ring and fill.
+``make handoff`` builds the views listed below from the routed layout and
+checks that each names the die and every one of its 68 signal ports, with
+the die's size where the view has one. None of them is committed.
 
 .. table:: Hand-off views
 
-   ============  =================================================  ===============================
+   ============  =================================================  =====================================
    View          File                                               Made by
-   ============  =================================================  ===============================
+   ============  =================================================  =====================================
    GDS           build/handoff/srm_chip.gds                         Layout flow, fill, seal ring
    LEF           build/handoff/srm_chip.lef                         Abstract of the routed die
-   Liberty       build/handoff/srm_chip_{slow,typ,fast}.lib         Timing model, one corner a run
-   Netlist       build/handoff/srm_chip.v                           Routed database
-   SPEF          build/handoff/srm_chip_{slow,typ,fast}.spef        Extraction at each corner
+   Netlist       build/handoff/srm_chip.v                           Routed layout
+   SPEF          build/handoff/srm_chip.spef                        Extraction with the kit's rules
+   Liberty       build/handoff/srm_chip_{slow,typ,fast}.lib         Functional mode, one corner a session
    SDC           constraints/srm_chip_func.sdc, shift and mbist     Committed
-   ============  =================================================  ===============================
+   ============  =================================================  =====================================
+
+The kit gives one set of extraction rules, so there is one SPEF, at
+nominal wire parasitics. Each timing model is written in a session that
+holds only its own corner's libraries, with the clocks propagated through
+the built trees. In the models the nets from a port to its pad carry no
+wire, because the pad and its bond pad abut and the board load covers the
+pins' own metal.
 
 2 Board
 =======

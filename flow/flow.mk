@@ -234,6 +234,63 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_2_sealed.gds $(FILL_GDS) $(FLOW_DIR)/chip_f
 	    -rd topcell=$(TOP) -rd grid=5 -rd output=$@
 
 # ================================================================
+# Hand-off views
+# ================================================================
+# The die's GDS, LEF abstract, netlist and SPEF, and a Liberty timing
+# model of the functional mode at each corner, each corner in a session
+# of its own. The kit gives one set of extraction rules, so one SPEF.
+HANDOFF_DIR   := $(ROOT)/build/handoff
+HANDOFF_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .spef)
+
+HANDOFF_LIBS_slow := $(SLOW_LIBS)
+HANDOFF_LIBS_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                     $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+HANDOFF_LIBS_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                     $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+HANDOFF_MODELS    := $(foreach c,slow typ fast,$(HANDOFF_DIR)/$(TOP)_$(c).lib)
+
+HANDOFF_INPUTS = HANDOFF_LEFS="$(LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR)
+
+.PHONY: handoff handoff-check handoff-test
+
+handoff: handoff-check
+
+$(HANDOFF_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEWS) &: $(RESULTS)/6_final.odb $(FLOW_DIR)/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_INPUTS) HANDOFF_STEP=extract HANDOFF_RULES=$(HANDOFF_RULES) \
+	$(call view_script,$(FLOW_DIR)/handoff.tcl,$(HANDOFF_DIR)/extract.log)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_VIEWS) $(FLOW_DIR)/handoff.tcl
+	$(HANDOFF_INPUTS) HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	HANDOFF_SDC=$(ROOT)/constraints/srm_chip_func.sdc HANDOFF_PORTS_SPEF=$(RESULTS)/6_final.ports.spef \
+	$(call view_script,$(FLOW_DIR)/handoff.tcl,$(HANDOFF_DIR)/model_$*.log)
+
+# Every view names the die and each of its ports
+HANDOFF_CHECK = python3 $(ROOT)/scripts/check_handoff.py --top $(TOP) --def $(RESULTS)/6_final.def
+
+handoff-check: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_MODELS)
+	$(HANDOFF_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds $(addprefix --view ,$(HANDOFF_VIEWS) $(HANDOFF_MODELS)) \
+	    >$(HANDOFF_DIR)/check.rpt; status=$$?; cat $(HANDOFF_DIR)/check.rpt; exit $$status
+
+# A LEF abstract and a timing model that each lack one port must fail
+handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_typ.lib
+	mkdir -p $(REPORTS)
+	sed '/^  PIN spi_miso$$/,/^  END spi_miso$$/d' $(HANDOFF_DIR)/$(TOP).lef >$(REPORTS)/handoff_bad.lef
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lef >$(REPORTS)/handoff_bad_lef.rpt
+	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_lef.rpt
+	sed 's/pin *( *"\?spi_miso"\? *)/pin (spi_mosi_copy)/' $(HANDOFF_DIR)/$(TOP)_typ.lib >$(REPORTS)/handoff_bad.lib
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lib >$(REPORTS)/handoff_bad_lib.rpt
+	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_lib.rpt
+	@echo "check_handoff fails a LEF and a Liberty model that lack spi_miso"
+
+# ================================================================
 # Checks
 # ================================================================
 PLACED_DEF := $(RESULTS)/3_5_place_dp.def
