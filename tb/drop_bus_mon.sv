@@ -54,6 +54,7 @@ module drop_bus_mon
   bit     stopping [CONTAINERS];
   int     ff_count [CONTAINERS];
   int     ff_j1_at [CONTAINERS];
+  int     ff_place [CONTAINERS];
   int     mid_frame_stops = 0;
 
   function automatic void clear_statistics();
@@ -70,7 +71,7 @@ module drop_bus_mon
     framed = 0;
     for (int n = 0; n < CONTAINERS; n++) begin
       if (state[n] == STATE_VALID)
-        checker_hit(DROP, n, "drop bus reset");
+        report::hit(DROP, n, "drop bus reset");
       state[n] = STATE_NONE;
       ais_frame[n] = 0;
       ndf_previous[n] = 0;
@@ -93,12 +94,6 @@ module drop_bus_mon
     clear_statistics();
   end
 
-  function automatic void frame_error(string text);
-    if (!enabled)
-      return;
-    tb_error($sformatf("drop frame %0d byte %0d: %s", frame_count, byte_index, text));
-  endfunction
-
   // ================================================================
   // Pointer of one AU-3, at its H2 byte
   // ================================================================
@@ -111,11 +106,12 @@ module drop_bus_mon
 
     // a stop in the last pointer frame must lead to AIS-P here
     if (stopping[n] && word != 16'hFFFF)
-      frame_error($sformatf("container %0d stopped in mid-frame, then pointer word %04x", n, word));
+      report::drop(enabled, frame_count, byte_index,
+                   $sformatf("container %0d stopped in mid-frame, then pointer word %04x", n, word));
     if (ff_count[n] > 0) begin
       if (word == 16'hFFFF) begin
         mid_frame_stops++;
-        checker_hit(DROP, n, "stopped in mid-frame");
+        report::hit(DROP, n, "stopped in mid-frame");
         ff_count[n] = 0;
         ff_j1_at[n] = -1;
       end else
@@ -124,13 +120,13 @@ module drop_bus_mon
     stopping[n] = 0;
     adjust[n] = 0;
     if (n == trace_container)
-      tb_note($sformatf("drop frame %0d container %0d pointer word %04x", frame_count, n, word));
+      report::note($sformatf("drop frame %0d container %0d pointer word %04x", frame_count, n, word));
 
     if (word == 16'hFFFF) begin
       if (!ais_frame[n])
         ais_entries[n]++;
       if (state[n] == STATE_VALID)
-        checker_hit(DROP, n, "AIS-P");
+        report::hit(DROP, n, "AIS-P");
       state[n] = STATE_AIS;
       ais_frame[n] = 1;
       ndf_previous[n] = 0;
@@ -138,19 +134,19 @@ module drop_bus_mon
     end
     ais_frame[n] = 0;
     if (expect_ais[n])
-      frame_error($sformatf("container %0d not sent as AIS-P", n));
+      report::drop(enabled, frame_count, byte_index, $sformatf("container %0d not sent as AIS-P", n));
     if (word[11:10] != 2'b10)
-      frame_error($sformatf("container %0d SS bits %b", n, word[11:10]));
+      report::drop(enabled, frame_count, byte_index, $sformatf("container %0d SS bits %b", n, word[11:10]));
 
     if (flag == 4'b1001) begin
       if (value > OFFSETS - 1)
-        frame_error($sformatf("container %0d NDF pointer %0d out of range", n, value));
+        report::drop(enabled, frame_count, byte_index, $sformatf("container %0d NDF pointer %0d out of range", n, value));
       if (ndf_previous[n])
-        frame_error($sformatf("container %0d NDF in two frames running", n));
+        report::drop(enabled, frame_count, byte_index, $sformatf("container %0d NDF in two frames running", n));
       if (state[n] == STATE_VALID)
-        checker_hit(DROP, n, "new data flag");
+        report::hit(DROP, n, "new data flag");
       else
-        checker_hit(DROP, n, "restart");
+        report::hit(DROP, n, "restart");
       new_data_flags[n]++;
       accepted[n] = value;
       state[n] = STATE_VALID;
@@ -159,19 +155,21 @@ module drop_bus_mon
     end
     ndf_previous[n] = 0;
     if (flag != 4'b0110) begin
-      frame_error($sformatf("container %0d N bits %b", n, flag));
+      report::drop(enabled, frame_count, byte_index, $sformatf("container %0d N bits %b", n, flag));
       return;
     end
     if (state[n] != STATE_VALID) begin
       if (state[n] == STATE_AIS)
-        frame_error($sformatf("container %0d pointer %0d after AIS-P without a new data flag", n, value));
+        report::drop(enabled, frame_count, byte_index,
+                     $sformatf("container %0d pointer %0d after AIS-P without a new data flag", n, value));
       return;
     end
     if (value == accepted[n])
       return;
     if (value == (10'(accepted[n]) ^ I_MASK) || value == (10'(accepted[n]) ^ D_MASK)) begin
       if (frame_count - last_adjust_frame[n] < 4)
-        frame_error($sformatf("container %0d adjusted %0d frames after the last", n, frame_count - last_adjust_frame[n]));
+        report::drop(enabled, frame_count, byte_index,
+                     $sformatf("container %0d adjusted %0d frames after the last", n, frame_count - last_adjust_frame[n]));
       last_adjust_frame[n] = frame_count;
       if (value == (10'(accepted[n]) ^ I_MASK)) begin
         adjust[n] = 1;
@@ -184,15 +182,16 @@ module drop_bus_mon
       end
       return;
     end
-    frame_error($sformatf("container %0d pointer moved from %0d to %0d without a new data flag", n, accepted[n], value));
-    checker_hit(DROP, n, "pointer moved");
+    report::drop(enabled, frame_count, byte_index,
+                 $sformatf("container %0d pointer moved from %0d to %0d without a new data flag", n, accepted[n], value));
+    report::hit(DROP, n, "pointer moved");
     accepted[n] = value;
   endfunction
 
   // the waiting 0xFF bytes were data after all
   function automatic void flush_ff(int n);
     for (int i = 0; i < ff_count[n]; i++)
-      checker_byte(DROP, n, 8'hFF, i == ff_j1_at[n]);
+      checker_byte(DROP, n, 8'hFF, i == ff_j1_at[n], (ff_place[n] + i) % VC3_BYTES);
     ff_count[n] = 0;
     ff_j1_at[n] = -1;
   endfunction
@@ -201,7 +200,7 @@ module drop_bus_mon
     int position;
     if (ais_frame[n]) begin
       if (data != 8'hFF)
-        frame_error($sformatf("container %0d AIS-P byte %02x", n, data));
+        report::drop(enabled, frame_count, byte_index, $sformatf("container %0d AIS-P byte %02x", n, data));
       return;
     end
     if (state[n] != STATE_VALID)
@@ -210,7 +209,8 @@ module drop_bus_mon
       return;
     if (stopping[n]) begin
       if (data != 8'hFF)
-        frame_error($sformatf("container %0d stopped in mid-frame, then byte %02x", n, data));
+        report::drop(enabled, frame_count, byte_index,
+                     $sformatf("container %0d stopped in mid-frame, then byte %02x", n, data));
       return;
     end
     position = (offset - accepted[n] + 2 * OFFSETS) % OFFSETS;
@@ -220,8 +220,10 @@ module drop_bus_mon
         mid_frame_stops++;
         ff_count[n] = 0;
         ff_j1_at[n] = -1;
-        checker_hit(DROP, n, "stopped in mid-frame");
+        report::hit(DROP, n, "stopped in mid-frame");
       end else begin
+        if (ff_count[n] == 0)
+          ff_place[n] = vc3_place(position);
         if (position == 0)
           ff_j1_at[n] = ff_count[n];
         ff_count[n]++;
@@ -231,10 +233,10 @@ module drop_bus_mon
     flush_ff(n);
     if (position % 87 == 29 || position % 87 == 58) begin
       if (data != 8'h00)
-        frame_error($sformatf("container %0d fixed stuff %02x", n, data));
+        report::drop(enabled, frame_count, byte_index, $sformatf("container %0d fixed stuff %02x", n, data));
       return;
     end
-    checker_byte(DROP, n, data, position == 0);
+    checker_byte(DROP, n, data, position == 0, vc3_place(position));
   endfunction
 
   // ================================================================
@@ -245,7 +247,7 @@ module drop_bus_mon
   always @(negedge drop_clk) begin
     if (in_reset) begin
       if (enabled && (drop_data != 8'hFF || drop_j0 != 1'b0))
-        tb_error($sformatf("drop bus %02x j0 %b in reset", drop_data, drop_j0));
+        report::error($sformatf("drop bus %02x j0 %b in reset", drop_data, drop_j0));
     end else if (enabled || framed)
       monitor_byte(drop_data, drop_j0);
   end
@@ -260,7 +262,7 @@ module drop_bus_mon
     if (j0) begin
       if (framed && byte_index != 24 && enabled) begin
         j0_misplaced++;
-        frame_error("J0 off its place");
+        report::drop(enabled, frame_count, byte_index, "J0 off its place");
       end
       if (!framed)
         for (int k = 0; k < CONTAINERS; k++)
@@ -271,14 +273,14 @@ module drop_bus_mon
     if (!framed)
       return;
     if (byte_index == 24 && !j0) begin
-      frame_error("J0 missing");
+      report::drop(enabled, frame_count, byte_index, "J0 missing");
       lose_frame();
       return;
     end
     if (!enabled) begin
       for (int k = 0; k < CONTAINERS; k++)
         if (checker_locked[DROP][k])
-          checker_hit(DROP, k, "drop monitor paused");
+          report::hit(DROP, k, "drop monitor paused");
     end
 
     row = byte_index / ROW_BYTES;
@@ -295,11 +297,12 @@ module drop_bus_mon
           default: begin
             if (ais_frame[n]) begin
               if (data != 8'hFF)
-                frame_error($sformatf("container %0d AIS-P H3 %02x", n, data));
+                report::drop(enabled, frame_count, byte_index, $sformatf("container %0d AIS-P H3 %02x", n, data));
             end else if (state[n] == STATE_VALID && adjust[n] == 2)
               payload_byte(n, -1, data);
             else if (data != 8'h00)
-              frame_error($sformatf("container %0d H3 %02x without a decrement", n, data));
+              report::drop(enabled, frame_count, byte_index,
+                           $sformatf("container %0d H3 %02x without a decrement", n, data));
           end
         endcase
       end else begin
@@ -312,7 +315,7 @@ module drop_bus_mon
         else if (row == 0 && column == 24)
           expected = 8'h01;
         if (data != expected)
-          frame_error($sformatf("section overhead %02x, expected %02x", data, expected));
+          report::drop(enabled, frame_count, byte_index, $sformatf("section overhead %02x, expected %02x", data, expected));
       end
     end else begin
       n = 3 * sts + (sts_column - 9) % 3;

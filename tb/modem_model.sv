@@ -125,7 +125,7 @@ module modem_model
       sample_valid[k] = 0;
     for (int n = 0; n < CONTAINERS; n++) begin
       if (slot_carried[n])
-        checker_hit(RADIO, n, "transmit restart");
+        report::hit(RADIO, n, "transmit restart");
       slot_carried[n] = 0;
       slot_unknown[n] = 1;
     end
@@ -134,14 +134,15 @@ module modem_model
   // profile pins change so that edge (first-word edge + offset) sees the value
   task automatic change_profile(logic [2:0] value, int offset);
     longint first_word;
-    wait (aligned);
+    while (!aligned)
+      #(100.0);
     first_word = period_start + PERIOD_WORDS;
     if (first_word + offset <= edge_index + 1)
       first_word += PERIOD_WORDS;
     profile_next = value;
     profile_edge = int'(first_word + offset);
     while (edge_index <= first_word + 1)
-      @(posedge mdm_clk);
+      #(100.0);
   endtask
 
   function automatic void corrupt(int frames_ahead, int kind, int target, int value);
@@ -185,29 +186,29 @@ module modem_model
 
     // header
     if (words[0] != SYNC_WORD)
-      tb_error($sformatf("radio frame %0d: sync word %04x", frame_number, words[0]));
+      report::error($sformatf("radio frame %0d: sync word %04x", frame_number, words[0]));
     if (word1[15] || word2[15])
-      tb_error($sformatf("radio frame %0d: header bit 15 set", frame_number));
+      report::error($sformatf("radio frame %0d: header bit 15 set", frame_number));
     if (words[3] != header_crc(word1, word2))
-      tb_error($sformatf("radio frame %0d: CRC %04x, expected %04x", frame_number, words[3], header_crc(word1, word2)));
+      report::error($sformatf("radio frame %0d: CRC %04x, expected %04x", frame_number, words[3], header_crc(word1, word2)));
     if (frame_number >= 2 && sample_valid[(frame_number - 2) % 16] && this_profile != sampled[(frame_number - 2) % 16])
-      tb_error($sformatf("radio frame %0d: profile %0d, the modem gave %0d two frames before", frame_number,
-                         this_profile, sampled[(frame_number - 2) % 16]));
+      report::error($sformatf("radio frame %0d: profile %0d, the modem gave %0d two frames before", frame_number,
+                              this_profile, sampled[(frame_number - 2) % 16]));
     if (frame_number >= 1 && sample_valid[(frame_number - 1) % 16] && next_profile != sampled[(frame_number - 1) % 16])
-      tb_error($sformatf("radio frame %0d: next profile %0d, the modem gave %0d one frame before", frame_number,
-                         next_profile, sampled[(frame_number - 1) % 16]));
+      report::error($sformatf("radio frame %0d: next profile %0d, the modem gave %0d one frame before", frame_number,
+                              next_profile, sampled[(frame_number - 1) % 16]));
     if (previous_valid && (previous_next_profile != this_profile || previous_next_map != this_map))
-      tb_error($sformatf("radio frame %0d: profile %0d map %03x, the last header announced %0d %03x", frame_number,
-                         this_profile, this_map, previous_next_profile, previous_next_map));
+      report::error($sformatf("radio frame %0d: profile %0d map %03x, the last header announced %0d %03x", frame_number,
+                              this_profile, this_map, previous_next_profile, previous_next_map));
     if (settled && this_map != expected_slot_map(this_profile))
-      tb_error($sformatf("radio frame %0d: slot map %03x for profile %0d, expected %03x", frame_number, this_map,
-                         this_profile, expected_slot_map(this_profile)));
+      report::error($sformatf("radio frame %0d: slot map %03x for profile %0d, expected %03x", frame_number, this_map,
+                              this_profile, expected_slot_map(this_profile)));
     if (settled && next_map != expected_slot_map(next_profile))
-      tb_error($sformatf("radio frame %0d: next slot map %03x for profile %0d, expected %03x", frame_number, next_map,
-                         next_profile, expected_slot_map(next_profile)));
+      report::error($sformatf("radio frame %0d: next slot map %03x for profile %0d, expected %03x", frame_number, next_map,
+                              next_profile, expected_slot_map(next_profile)));
     if (length != profile_length[this_profile])
-      tb_error($sformatf("radio frame %0d: %0d words, profile %0d has %0d", frame_number, length, this_profile,
-                         profile_length[this_profile]));
+      report::error($sformatf("radio frame %0d: %0d words, profile %0d has %0d", frame_number, length, this_profile,
+                              profile_length[this_profile]));
     previous_valid = 1;
     previous_next_profile = next_profile;
     previous_next_map = next_map;
@@ -216,7 +217,7 @@ module modem_model
     slots = popcount12(this_map);
     content = content_words(slots);
     if (content > length) begin
-      tb_error($sformatf("radio frame %0d: %0d slots do not fit %0d words", frame_number, slots, length));
+      report::error($sformatf("radio frame %0d: %0d slots do not fit %0d words", frame_number, slots, length));
       return;
     end
     data = new[2 * content];
@@ -227,19 +228,19 @@ module modem_model
         data[2 * count + 1] = words[k][7:0];
         count++;
       end else if (words[k] != 16'h0000)
-        tb_error($sformatf("radio frame %0d: idle word %0d is %04x", frame_number, k, words[k]));
+        report::error($sformatf("radio frame %0d: idle word %0d is %04x", frame_number, k, words[k]));
     end
     if (count != content)
-      tb_error($sformatf("radio frame %0d: %0d content words, expected %0d", frame_number, count, content));
+      report::error($sformatf("radio frame %0d: %0d content words, expected %0d", frame_number, count, content));
     if ((8 + 769 * slots) % 2 == 1 && data[2 * content - 1] != 8'h00)
-      tb_error($sformatf("radio frame %0d: pad byte %02x", frame_number, data[2 * content - 1]));
+      report::error($sformatf("radio frame %0d: pad byte %02x", frame_number, data[2 * content - 1]));
 
     // slots
     order = 0;
     for (int n = 0; n < CONTAINERS; n++) begin
       if (!this_map[n]) begin
         if (slot_carried[n])
-          checker_hit(RADIO, n, "left the slot map");
+          report::hit(RADIO, n, "left the slot map");
         slot_carried[n] = 0;
         slot_unknown[n] = 0;
         continue;
@@ -273,36 +274,38 @@ module modem_model
     was_carried = slot_carried[n];
     slot_carried[n] = 1;
     if (n == trace_container)
-      tb_note($sformatf("radio frame %0d container %0d overhead %02x %02x %02x %02x", frame_number, n, oh0, oh1, oh2, oh3));
+      report::note($sformatf("radio frame %0d container %0d overhead %02x %02x %02x %02x", frame_number, n, oh0, oh1,
+                             oh2, oh3));
 
     if (oh0[3:2] != 2'b00 || oh2[7:6] != 2'b00)
-      tb_error($sformatf("radio frame %0d container %0d: reserved overhead bits %02x %02x", frame_number, n, oh0, oh2));
+      report::error($sformatf("radio frame %0d container %0d: reserved overhead bits %02x %02x", frame_number, n, oh0, oh2));
     if (oh2[5:4] != code || oh2[3:2] != code || code == 2'b11)
-      tb_error($sformatf("radio frame %0d container %0d: justification copies %02x", frame_number, n, oh2));
+      report::error($sformatf("radio frame %0d container %0d: justification copies %02x", frame_number, n, oh2));
     if (oh0[7:4] != 4'b0110 && oh0[7:4] != 4'b1001)
-      tb_error($sformatf("radio frame %0d container %0d: new data code %b", frame_number, n, oh0[7:4]));
+      report::error($sformatf("radio frame %0d container %0d: new data code %b", frame_number, n, oh0[7:4]));
     if (code != 2'b10 && oh3 != 8'h00)
-      tb_error($sformatf("radio frame %0d container %0d: OH3 %02x without a negative justification", frame_number, n, oh3));
+      report::error($sformatf("radio frame %0d container %0d: OH3 %02x without a negative justification", frame_number,
+                              n, oh3));
 
     if (pointer == POINTER_NONE) begin
       if (code != 2'b00)
-        tb_error($sformatf("radio frame %0d container %0d: justification with pointer 1023", frame_number, n));
+        report::error($sformatf("radio frame %0d container %0d: justification with pointer 1023", frame_number, n));
       for (int position = 0; position < VC3_BYTES; position++)
         if (data[payload + position * slots + order] != 8'hFF) begin
-          tb_error($sformatf("radio frame %0d container %0d: byte %0d is %02x with pointer 1023", frame_number, n,
-                             position, data[payload + position * slots + order]));
+          report::error($sformatf("radio frame %0d container %0d: byte %0d is %02x with pointer 1023", frame_number, n,
+                                  position, data[payload + position * slots + order]));
           break;
         end
       if (was_carried && slot_pointer[n] != POINTER_NONE)
         none_entries[n]++;
-      checker_hit(RADIO, n, "pointer 1023");
+      report::hit(RADIO, n, "pointer 1023");
       slot_pointer[n] = POINTER_NONE;
       slot_unknown[n] = 0;
       return;
     end
 
     if (pointer > VC3_BYTES)
-      tb_error($sformatf("radio frame %0d container %0d: pointer %0d", frame_number, n, pointer));
+      report::error($sformatf("radio frame %0d container %0d: pointer %0d", frame_number, n, pointer));
     data_bytes = VC3_BYTES + (code == 2'b10) - (code == 2'b01);
     predicted = -1;
     if (was_carried && slot_pointer[n] != POINTER_NONE)
@@ -310,17 +313,18 @@ module modem_model
     if (oh0[7:4] == 4'b1001)
       new_data_codes[n]++;
     if (predicted < 0 && slot_unknown[n])
-      checker_hit(RADIO, n, "first frame after a transmit restart");
+      report::hit(RADIO, n, "first frame after a transmit restart");
     else if (predicted < 0) begin
       if (oh0[7:4] != 4'b1001)
-        tb_error($sformatf("radio frame %0d container %0d: first pointer %0d without the new data code", frame_number, n, pointer));
-      checker_hit(RADIO, n, "slot restart");
+        report::error($sformatf("radio frame %0d container %0d: first pointer %0d without the new data code",
+                                frame_number, n, pointer));
+      report::hit(RADIO, n, "slot restart");
     end else if (pointer != predicted) begin
       if (oh0[7:4] != 4'b1001)
-        tb_error($sformatf("radio frame %0d container %0d: pointer %0d, predicted %0d, without the new data code",
-                           frame_number, n, pointer, predicted));
+        report::error($sformatf("radio frame %0d container %0d: pointer %0d, predicted %0d, without the new data code",
+                                frame_number, n, pointer, predicted));
     end else if (oh0[7:4] == 4'b1001 && !hit_allowed[n])
-      tb_error($sformatf("radio frame %0d container %0d: new data code on the predicted pointer", frame_number, n));
+      report::error($sformatf("radio frame %0d container %0d: new data code on the predicted pointer", frame_number, n));
     slot_pointer[n] = pointer;
     slot_data[n] = data_bytes;
     slot_unknown[n] = 0;
@@ -340,7 +344,7 @@ module modem_model
       value = data[payload + position * slots + order];
       if (position == 0 && code == 2'b01) begin
         if (value != 8'h00)
-          tb_error($sformatf("radio frame %0d container %0d: positive opportunity %02x", frame_number, n, value));
+          report::error($sformatf("radio frame %0d container %0d: positive opportunity %02x", frame_number, n, value));
         continue;
       end
       checker_byte(RADIO, n, value, index == pointer);
@@ -395,7 +399,7 @@ module modem_model
     while (far_serial < serial_count[n] && serial_start[n][far_serial % HISTORY_SERIALS] < far_cursor)
       far_serial++;
     if (far_serial >= serial_count[n] || far_cursor + count >= history_count[n]) begin
-      tb_error($sformatf("far end of container %0d: the add history does not reach its frame", n));
+      report::error($sformatf("far end of container %0d: the add history does not reach its frame", n));
       far_order = -1;
       return;
     end
@@ -417,8 +421,8 @@ module modem_model
         far_payload[p] = data[p];
     end
     if (trace_container == n)
-      tb_note($sformatf("far end of container %0d: pointer %0d, justification %0d, from add byte %0d", n, pointer,
-                        code, far_cursor));
+      report::note($sformatf("far end of container %0d: pointer %0d, justification %0d, from add byte %0d", n, pointer,
+                             code, far_cursor));
     far_cursor += count;
     far_phase = 1;
   endfunction
@@ -530,7 +534,7 @@ module modem_model
     profile <= profile_value;
 
     if (expect_idle && (tx_data != 16'h0000 || tx_sof))
-      tb_error($sformatf("transmit word %04x sof %b in reset", tx_data, tx_sof));
+      report::error($sformatf("transmit word %04x sof %b in reset", tx_data, tx_sof));
 
     take = 0;
     if (running && !aligned) begin
@@ -563,7 +567,7 @@ module modem_model
           check_frame(taken);
         if (!tx_sof) begin
           if (!break_allowed)
-            tb_error($sformatf("radio frame %0d: no start of frame at the period start", frame_number + 1));
+            report::error($sformatf("radio frame %0d: no start of frame at the period start", frame_number + 1));
           hunt();
           take = 1;
         end else begin
@@ -575,7 +579,7 @@ module modem_model
         end
       end else if (take && tx_sof) begin
         if (!break_allowed)
-          tb_error($sformatf("radio frame %0d: start of frame after %0d words", frame_number, taken));
+          report::error($sformatf("radio frame %0d: start of frame after %0d words", frame_number, taken));
         hunt();
         aligned = 1;
         period_start = edge_index;
@@ -598,11 +602,12 @@ module modem_model
     tx_en <= take && running;
   end
 
+  // polled rather than at each edge, which costs less in the simulator
   task automatic wait_frames(int count);
     int goal;
     goal = frames_checked + count;
     while (frames_checked < goal)
-      @(posedge mdm_clk);
+      #(100.0);
   endtask
 
 endmodule

@@ -13,8 +13,16 @@ module spi_master
   input  wire  miso
 );
 
-  localparam realtime HALF = 50.0;
-  localparam realtime GAP  = 150.0;
+  // Frame timing at the specification's limits: 50 ns high and low
+  // times, 50 ns from spi_cs_n falling to the first rising spi_sck and
+  // from the last rising spi_sck to spi_cs_n rising, 100 ns between
+  // frames. The 16th rising spi_sck, which ends a command, comes
+  // COMMAND_RISE after the frame starts, and the 56th, after which a
+  // write takes effect, LAST_RISE after it.
+  localparam realtime HALF         = 50.0;
+  localparam realtime GAP          = 100.0;
+  localparam realtime COMMAND_RISE = HALF + 15 * 2 * HALF;
+  localparam realtime LAST_RISE    = HALF + 55 * 2 * HALF;
 
   bit     busy = 0;
   int     transfers = 0;
@@ -38,7 +46,6 @@ module spi_master
     frame = {read, clear, 2'b00, address, 8'h00, write_data};
     read_data = '0;
     cs_n = 1'b0;
-    #(HALF);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       mosi = frame[55 - bit_index];
       #(HALF);
@@ -50,7 +57,6 @@ module spi_master
       #(HALF);
       sck = 1'b0;
     end
-    #(HALF);
     cs_n = 1'b1;
     mosi = 1'b0;
     #(GAP * 2 / 3);

@@ -17,50 +17,57 @@ module srm_tb;
   real    core_period = 8.333;
   real    add_period = 12.86;
   real    mdm_period = 20.0;
-  realtime watchdog_ns = 9.0e6;
-  bit     clocks_go = 0;
+  realtime watchdog_ns = 6.0e6;
 
   // ================================================================
   // Clocks, each from its own absolute edge times so that a ppm
   // offset below the time step accumulates
   // ================================================================
 
+  // The main process starts them once the periods are read. Waiting for
+  // an edge is done by delay wherever a bench process can, since every
+  // signal that such a process waits on costs the simulator work at each
+  // of its changes for the rest of the run.
   logic core_clk = 1'b0;
   logic add_clk = 1'b0;
   logic mdm_clk = 1'b0;
+  realtime core_fall = 0.0;
 
-  initial begin : core_clock
+  task automatic drive_core_clock();
     realtime next;
-    wait (clocks_go);
     next = $urandom_range(1000) * core_period / 1000.0;
     forever begin
       #(next - $realtime);
       core_clk = ~core_clk;
       next += core_period / 2.0;
+      core_fall = core_clk ? next : next + core_period / 2.0;
     end
-  end
+  endtask
 
-  initial begin : add_clock
+  task automatic drive_add_clock();
     realtime next;
-    wait (clocks_go);
     next = $urandom_range(1000) * add_period / 1000.0;
     forever begin
       #(next - $realtime);
       add_clk = ~add_clk;
       next += add_period / 2.0;
     end
-  end
+  endtask
 
-  initial begin : mdm_clock
+  task automatic drive_mdm_clock();
     realtime next;
-    wait (clocks_go);
     next = $urandom_range(1000) * mdm_period / 1000.0;
     forever begin
       #(next - $realtime);
       mdm_clk = ~mdm_clk;
       next += mdm_period / 2.0;
     end
-  end
+  endtask
+
+  // the next falling edge of core_clk
+  task automatic wait_core_fall();
+    #(core_fall - $realtime);
+  endtask
 
   // ================================================================
   // Chip and its neighbours
@@ -146,9 +153,9 @@ module srm_tb;
   // Register access
   // ================================================================
 
-  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+  task automatic reg_write(logic [11:0] address, logic [31:0] value, realtime start = 0.0);
     logic [31:0] unused;
-    u_spi.transfer(1'b0, 1'b0, address, value, unused);
+    u_spi.transfer(1'b0, 1'b0, address, value, unused, 56, start);
     if (address >= REG_PROFILE && address < REG_PROFILE + 8) begin
       profile_length[address - REG_PROFILE] = int'(value[12:0]);
       profile_slots[address - REG_PROFILE] = int'(value[19:16]);
@@ -196,9 +203,18 @@ module srm_tb;
     end
   endtask
 
-  task automatic write_control(logic [31:0] value);
-    reg_write(REG_CONTROL, value);
+  task automatic write_control(logic [31:0] value, realtime start = 0.0);
+    reg_write(REG_CONTROL, value, start);
   endtask
+
+  // time of the next J0 on the add bus at least `lead` ahead
+  function automatic realtime next_add_j0(realtime lead);
+    realtime ahead;
+    ahead = ((24 - u_add.byte_index + FRAME_BYTES) % FRAME_BYTES) * add_period;
+    if (ahead < lead)
+      ahead += FRAME_BYTES * add_period;
+    return $realtime + ahead;
+  endfunction
 
   // ================================================================
   // Run helpers
@@ -238,16 +254,37 @@ module srm_tb;
         tb_error($sformatf("%s: containers %03x not through end to end after %0d frames", what, missing, frames));
         break;
       end
-      wait_us(5.0);
+      wait_us(1.0);
     end
     tb_note($sformatf("%s: containers %03x through end to end at add frame %0d", what, set, u_add.frame_count));
+  endtask
+
+  // every container of the set carried in the radio direction, which
+  // the modem model sees at the end of the first frame with its pointer
+  task automatic wait_radio_locked(logic [11:0] set, int frames, string what);
+    int deadline;
+    deadline = u_add.frame_count + frames;
+    forever begin
+      logic [11:0] missing;
+      missing = '0;
+      for (int n = 0; n < CONTAINERS; n++)
+        if (set[n] && !checker_locked[RADIO][n])
+          missing[n] = 1'b1;
+      if (missing == '0)
+        break;
+      if (u_add.frame_count >= deadline) begin
+        tb_error($sformatf("%s: containers %03x not through the radio after %0d frames", what, missing, frames));
+        break;
+      end
+      wait_us(1.0);
+    end
   endtask
 
   // Hold rst_n high for the first 100 ns with the clocks running, so that
   // every reset synchronizer releases and then sees rst_n fall. In a
   // two-state simulator a flop on a clock that is gated off in reset is
   // reset only by that edge.
-  task automatic power_on();
+  task automatic power_on(bit traffic = 1);
     #100.0;
     rst_n = 1'b0;
     config_reset();
@@ -263,24 +300,27 @@ module srm_tb;
       tb_error("reset: irq high");
     if (spi_miso !== 1'b1)
       tb_error("reset: spi_miso driven");
-    @(negedge core_clk);
+    wait_core_fall();
     #1.3;
     rst_n = 1'b1;
-    u_add.running = 1;
-    u_modem.running = 1;
+    u_add.running = traffic;
+    u_modem.running = traffic;
     u_drop.enabled = 1;
+    #100.0;
   endtask
 
-  // number of containers that the chip is built with, from CONTAINER_n
-  task automatic discover_containers();
+  // Number of containers that the chip is built with, from CONTAINER_n.
+  // Only the register run reads all twelve; the others read down from the
+  // top to the first built one.
+  task automatic discover_containers(bit every = 0);
     logic [31:0] value;
     int count;
     count = 0;
-    for (int n = 0; n < CONTAINERS; n++) begin
+    for (int n = CONTAINERS - 1; n >= 0 && (every || count == 0); n--) begin
       reg_read(REG_CONTAINER + 12'(n), value);
-      if (value == 32'h1)
+      if (value == 32'h1 && count == 0)
         count = n + 1;
-      else if (value != 32'h0)
+      else if (value != 32'h0 && value != 32'h1)
         tb_error($sformatf("CONTAINER_%0d resets to %08x", n, value));
     end
     if (count < 9)
@@ -319,6 +359,51 @@ module srm_tb;
     return (totals[first + 8] - totals[first]) * 8.0 / ((times[first + 8] - times[first]) / 1000.0);
   endfunction
 
+  function automatic bit all_ais();
+    for (int n = 0; n < built_containers; n++)
+      if (!u_drop.ais_frame[n])
+        return 0;
+    return 1;
+  endfunction
+
+  // every built container sent as AIS-P on the drop bus, or the time is up
+  task automatic wait_ais(real microseconds);
+    realtime deadline;
+    deadline = $realtime + microseconds * 1000.0;
+    while (!all_ais() && $realtime < deadline)
+      wait_us(1.0);
+  endtask
+
+  task automatic wait_checked(int goal);
+    realtime deadline;
+    deadline = $realtime + (goal - u_modem.frames_checked + 1) * 125000.0;
+    while (u_modem.frames_checked < goal && $realtime < deadline)
+      #(100.0);
+    if (u_modem.frames_checked < goal)
+      tb_error($sformatf("radio frames checked stopped at %0d, short of %0d", u_modem.frames_checked, goal));
+  endtask
+
+  // until the drop monitor reaches a byte of the frame in [first, last),
+  // at most one frame
+  task automatic wait_drop_byte(int first, int last, string what);
+    int cycles;
+    cycles = 0;
+    while ((u_drop.byte_index < first || u_drop.byte_index >= last) && cycles <= FRAME_BYTES) begin
+      @(posedge add_clk);
+      cycles++;
+    end
+    if (cycles > FRAME_BYTES)
+      tb_error($sformatf("%s: the drop bus monitor is not framed", what));
+  endtask
+
+  function automatic int frames_since(ref realtime times [$], input realtime from);
+    int count;
+    count = 0;
+    for (int k = times.size() - 1; k >= 0 && times[k] >= from; k--)
+      count++;
+    return count;
+  endfunction
+
   task automatic check_rx_status(string what);
     logic [31:0] value;
     reg_read(REG_RX_STATUS, value);
@@ -340,11 +425,22 @@ module srm_tb;
     real drop_rate;
     int increment_base [CONTAINERS];
     int decrement_base [CONTAINERS];
+    int last;
 
     power_on();
     discover_containers();
     set = all_built();
     clear_counters(REG_ADD_COUNT, set, 1, 2);
+
+    // Steady state counts nothing but justifications: no B3 error, slip,
+    // slot pointer change or mismatch. These counters are cleared while
+    // the containers lock, each once its own lock-in events are over, so
+    // that they cover the whole steady state.
+    u_add.wait_frame(3);
+    clear_counters(REG_ADD_COUNT, set, 0, 0);
+    clear_counters(REG_ADD_COUNT, set, 10, 10);
+    clear_counters(REG_DROP_COUNT, set, 7, 7);
+    clear_counters(REG_DROP_COUNT, set, 11, 11);
     u_add.wait_frame(4);
     for (int n = 0; n < CONTAINERS; n++) begin
       increment_base[n] = u_add.increments[n];
@@ -352,22 +448,15 @@ module srm_tb;
     end
     u_add.stagger_count = built_containers;
     u_add.stagger = 1;
+    wait_radio_locked(set, 14, "workload");
+    clear_counters(REG_DROP_COUNT, set, 0, 0);
     wait_locked(set, 14, "workload");
     allow_hits(set, 1'b0);
 
-    // steady state counts nothing but justifications: no B3 error, slip,
-    // slot pointer change or mismatch
-    clear_counters(REG_ADD_COUNT, set, 0, 0);
-    clear_counters(REG_ADD_COUNT, set, 10, 10);
-    clear_counters(REG_DROP_COUNT, set, 0, 0);
-    clear_counters(REG_DROP_COUNT, set, 7, 7);
-    clear_counters(REG_DROP_COUNT, set, 11, 11);
+    // eight whole frames in both directions from here
     start = $realtime;
-    u_modem.wait_frames(10);
-    while (u_drop.frame_times.size() == 0 || u_drop.frame_times[u_drop.frame_times.size() - 1] < start + 9 * 125000.0)
-      wait_us(5.0);
-    u_add.stagger = 0;
-
+    while (frames_since(u_modem.frame_times, start) < 9 || frames_since(u_drop.frame_times, start) < 9)
+      wait_us(1.0);
     radio_rate = window_rate(u_modem.frame_times, u_modem.frame_bytes_total, start);
     drop_rate = window_rate(u_drop.frame_times, u_drop.frame_bytes_total, start);
     tb_note($sformatf("payload over eight frames: radio %.3f Mb/s, drop %.3f Mb/s", radio_rate, drop_rate));
@@ -378,7 +467,19 @@ module srm_tb;
     $display("FIGURE steady_from_ns %0d", longint'(start));
     $display("FIGURE steady_to_ns %0d", longint'($realtime));
 
-    u_add.wait_frame(u_add.frame_count + 1);
+    // The justification planned for this frame is counted once its
+    // pointer row has passed, and no other follows. The steady state
+    // counters are read first, while that row passes.
+    u_add.stagger = 0;
+    last = u_add.frame_count;
+    for (int n = 0; n < built_containers; n++) begin
+      expect_count(REG_ADD_COUNT, 16 * n + 0, 0, 0, $sformatf("container %0d B3 errors", n));
+      expect_count(REG_ADD_COUNT, 16 * n + 10, 0, 0, $sformatf("container %0d transmit store slips", n));
+      expect_count(REG_DROP_COUNT, 16 * n + 0, 0, 0, $sformatf("container %0d slot pointers taken on NDF", n));
+      expect_count(REG_DROP_COUNT, 16 * n + 7, 0, 0, $sformatf("container %0d slot pointer mismatches", n));
+      expect_count(REG_DROP_COUNT, 16 * n + 11, 0, 0, $sformatf("container %0d receive store slips", n));
+    end
+    u_add.wait_byte(last, 4 * ROW_BYTES);
     for (int n = 0; n < built_containers; n++) begin
       int increments;
       int decrements;
@@ -386,11 +487,6 @@ module srm_tb;
       decrements = u_add.decrements[n] - decrement_base[n];
       expect_count(REG_ADD_COUNT, 16 * n + 1, increments, increments, $sformatf("container %0d increments", n));
       expect_count(REG_ADD_COUNT, 16 * n + 2, decrements, decrements, $sformatf("container %0d decrements", n));
-      expect_count(REG_ADD_COUNT, 16 * n + 0, 0, 0, $sformatf("container %0d B3 errors", n));
-      expect_count(REG_ADD_COUNT, 16 * n + 10, 0, 0, $sformatf("container %0d transmit store slips", n));
-      expect_count(REG_DROP_COUNT, 16 * n + 0, 0, 0, $sformatf("container %0d slot pointers taken on NDF", n));
-      expect_count(REG_DROP_COUNT, 16 * n + 7, 0, 0, $sformatf("container %0d slot pointer mismatches", n));
-      expect_count(REG_DROP_COUNT, 16 * n + 11, 0, 0, $sformatf("container %0d receive store slips", n));
     end
   endtask
 
@@ -418,6 +514,8 @@ module srm_tb;
     logic [11:0] set;
     logic [11:0] counted;
     int frames;
+    int origin;
+    int polls;
     logic [31:0] value;
     int not_norm [CONTAINERS];
 
@@ -426,28 +524,54 @@ module srm_tb;
     frames = int'(u_add.case_records[0]);
     if (frames < 8 || frames > 64)
       tb_error($sformatf("pointer case: %0d frames in the case file", frames));
-    power_on();
-    u_add.case_frames = frames;
-    u_add.case_origin = 0;
-    for (int n = 0; n < CONTAINERS; n++)
-      u_add.case_active[n] = 1;
+    power_on(1'b0);
     discover_containers();
     set = all_built();
     allow_hits(12'hFFF, 1'b1);
 
-    // counters cleared during the preamble, before the first event
-    clear_counters(REG_ADD_COUNT, set, 0, 7);
+    // MBIST zeroes every counter before the add bus starts, in a fraction
+    // of the time that read-and-clears would take
+    write_control(32'h4);
+    reg_write(REG_MBIST, 32'h1);
+    write_control(32'h0);
+    polls = 0;
+    do begin
+      reg_read(REG_MBIST, value);
+      polls++;
+    end while (!value[1] && polls < 40);
+    if (!value[1] || value[25:16] != 10'h0)
+      tb_error($sformatf("pointer case: MBIST before the case reads %08x", value));
+
+    // The bus starts at case frame 2, so that frames 2 to 4 of the
+    // preamble give the three NORM words and the events follow at once.
+    // Bus and modem start 30 us ahead of a row of drop pointers: a slot
+    // that restarts on a J1 jump at the start of a radio frame then cannot
+    // refill its receive store before that row, and the row shows AIS-P.
+    origin = -2;
+    u_add.case_frames = frames;
+    u_add.case_origin = origin;
+    for (int n = 0; n < CONTAINERS; n++)
+      u_add.case_active[n] = 1;
+    wait_drop_byte(3 * ROW_BYTES - int'(30000.0 / add_period), 3 * ROW_BYTES, "pointer case");
+    u_add.running = 1;
+    u_modem.running = 1;
+
+    // every slot enters pointer 1023 when the radio first syncs, which is
+    // not counted by the case
+    u_modem.wait_frames(2);
     clear_counters(REG_DROP_COUNT, set, 6, 6);
-    if (u_add.frame_count > 5 || (u_add.frame_count == 5 && u_add.byte_index > 3 * ROW_BYTES))
+    if (u_add.frame_count > 3 || (u_add.frame_count == 3 && u_add.byte_index > 3 * ROW_BYTES))
       tb_error("pointer case: counters not cleared before the first event");
 
-    // interpreter state after each pointer word; the counters of a
-    // container are read once its last event has passed
+    // Interpreter state after each pointer word, read once the pointer row
+    // has passed. The counters of one container are read in the rest of
+    // the frame once a whole frame has passed since its last event.
     counted = '0;
     for (int n = 0; n < CONTAINERS; n++)
       not_norm[n] = 0;
     for (int frame = 5; frame < frames; frame++) begin
-      u_add.wait_byte(frame, 5 * ROW_BYTES);
+      int next;
+      u_add.wait_byte(frame + origin, 3 * ROW_BYTES + 100);
       for (int n = 0; n < built_containers; n++) begin
         logic [63:0] record;
         record = u_add.case_records[1 + frame * CONTAINERS + n];
@@ -466,13 +590,19 @@ module srm_tb;
           tb_error($sformatf("frame %0d container %0d: out of NORM for %0d frames, not AIS-P on the drop bus",
                              frame, n, not_norm[n]));
       end
-      for (int n = 0; n < built_containers; n++)
-        if (!counted[n] && int'(case_counts[9 * n + 8]) <= frame && u_add.frame_count == frame
-            && u_add.byte_index < 7 * ROW_BYTES) begin
-          check_case_counts(n);
-          counted[n] = 1'b1;
-        end
+      next = -1;
+      for (int n = built_containers - 1; n >= 0; n--)
+        if (!counted[n] && int'(case_counts[9 * n + 8]) < frame)
+          next = n;
+      if (next >= 0) begin
+        check_case_counts(next);
+        counted[next] = 1'b1;
+      end else if (frame == 14) begin
+        // J1 traces of a container that stays in NORM
+        check_traces(0);
+      end
     end
+    u_add.wait_frame(frames + origin);
     for (int n = 0; n < built_containers; n++)
       if (!counted[n])
         check_case_counts(n);
@@ -500,9 +630,6 @@ module srm_tb;
       expect_count(REG_DROP_COUNT, 16 * n + 6, spells > 0 ? 1 : 0, spells + jumps,
                    $sformatf("container %0d pointer 1023 entries", n));
     end
-
-    // J1 traces of a container that stayed in NORM
-    check_traces(0);
   endtask
 
   // the newest bytes of a J1 trace hold the last J1 values
@@ -548,10 +675,14 @@ module srm_tb;
   int drops [CONTAINERS];
 
   task automatic change_profile(int profile, int offset, string what);
-    logic [11:0] carried_before;
-    logic [11:0] carried_after;
-    carried_before = carried_now();
-    carried_after = expected_slot_map(profile);
+    tb_note($sformatf("%s: profile %0d (map %03x) at offset %0d from the first-word edge", what, profile,
+                      expected_slot_map(profile), offset));
+    expect_carried(carried_now(), expected_slot_map(profile));
+    u_modem.change_profile(3'(profile), offset);
+  endtask
+
+  // containers that leave or join the carried set may restart
+  function automatic void expect_carried(logic [11:0] carried_before, logic [11:0] carried_after);
     for (int n = 0; n < CONTAINERS; n++) begin
       if (carried_before[n] && !carried_after[n]) begin
         hit_allowed[n] = 1;
@@ -563,9 +694,7 @@ module srm_tb;
         u_drop.expect_ais[n] = 0;
       end
     end
-    tb_note($sformatf("%s: profile %0d (map %03x) at offset %0d from the first-word edge", what, profile, carried_after, offset));
-    u_modem.change_profile(3'(profile), offset);
-  endtask
+  endfunction
 
   // ================================================================
   // Resets
@@ -585,6 +714,7 @@ module srm_tb;
     logic [31:0] before_count;
     logic [31:0] before_trace;
     logic [31:0] value;
+    int goal;
 
     power_on();
     u_modem.profile_value = 3'd7;
@@ -592,10 +722,10 @@ module srm_tb;
     set = all_built();
     program_profile(6, 6250, built_containers);
     program_profile(5, 6250, built_containers);
-    wait_locked(set, 14, "before TEL_RESET");
-    allow_hits(12'hFFF, 1'b0);
     clear_counters(REG_ADD_COUNT, 12'h001, 1, 1);
     reg_read_clear(REG_ADD_COUNT + 12'hC0, value);
+    wait_locked(set, 14, "before TEL_RESET");
+    allow_hits(12'hFFF, 1'b0);
 
     // TEL_RESET
     expect_break();
@@ -627,7 +757,7 @@ module srm_tb;
     wait_us(1.0);
     u_modem.expect_idle = 1;
     u_modem.hunt();
-    wait_us(150.0);
+    wait_ais(150.0);
     for (int n = 0; n < built_containers; n++)
       if (!u_drop.ais_frame[n])
         tb_error($sformatf("MDM_RESET: drop container %0d not AIS-P", n));
@@ -636,15 +766,19 @@ module srm_tb;
       tb_error("MDM_RESET: RX_STATUS in SYNC");
     u_modem.expect_idle = 0;
     write_control(32'h0);
-    wait_locked(set, 10, "after MDM_RESET");
-    allow_hits(12'hFFF, 1'b0);
-    u_modem.break_allowed = 0;
 
-    // two profile changes, then DP_RESET (R3)
+    // Two profile changes while the link relocks, then DP_RESET (R3).
+    // Framing breaks are an error again once the modem has checked a
+    // whole frame after the reset.
+    wait_checked(u_modem.frames_checked + 1);
+    u_modem.break_allowed = 0;
     u_add.request_inc[0] = 1;
     change_profile(6, 0, "first change");
     change_profile(5, 0, "second change");
-    u_modem.wait_frames(1);
+    goal = u_modem.frames_checked + 1;
+    wait_locked(set, 10, "after MDM_RESET");
+    allow_hits(12'hFFF, 1'b0);
+    wait_checked(goal);
     reg_read(REG_ADD_COUNT + 12'd1, before_count);
     if (before_count != 1)
       tb_error($sformatf("container 0 increments %0d, expected 1", before_count));
@@ -657,7 +791,7 @@ module srm_tb;
     u_drop.enabled = 1;
     u_modem.expect_idle = 1;
     u_modem.hunt();
-    wait_us(135.0);
+    wait_ais(135.0);
     for (int n = 0; n < built_containers; n++)
       if (!u_drop.ais_frame[n])
         tb_error($sformatf("DP_RESET: drop container %0d not AIS-P", n));
@@ -691,12 +825,12 @@ module srm_tb;
     u_drop.enabled = 1;
     u_modem.expect_idle = 1;
     u_modem.hunt();
-    wait_us(2.0);
+    #(next_add_j0(3200.0) - 1200.0 - $realtime);
     u_drop.enabled = 0;
     u_modem.expect_idle = 0;
     u_modem.profile_value = 3'd7;
     config_reset();
-    @(negedge core_clk);
+    wait_core_fall();
     rst_n = 1'b1;
     u_drop.in_reset = 0;
     u_drop.lose_frame();
@@ -725,6 +859,7 @@ module srm_tb;
     longint counted;
     int j0s;
     int cycles;
+    int first;
 
     power_on();
 
@@ -732,8 +867,6 @@ module srm_tb;
     // register port answers and the drop bus keeps its frame (R7); a reset
     // follows, since the synchronizers hold what test mode left
     test_mode = 1'b1;
-    wait_us(1.0);
-    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID in test mode");
     j0s = 0;
     cycles = 0;
     while (j0s < 1 && cycles < 20000) begin
@@ -744,9 +877,12 @@ module srm_tb;
     end
     if (j0s < 1)
       tb_error($sformatf("test mode: no drop J0 in %0d add_clk cycles", cycles));
+    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID in test mode");
 
-    // leaving test mode asserts no reset, so the next J0 keeps its place
-    wait_us(20.0);
+    // Leaving test mode asserts no reset, so the next J0 keeps its place.
+    // Test mode falls 800 bytes ahead of that J0, far more than the drop
+    // path holds, so that a reset would move it.
+    wait_drop_byte(FRAME_BYTES - 800 + 24, FRAME_BYTES, "test mode");
     j0s = u_drop.j0_misplaced;
     test_mode = 1'b0;
     cycles = 0;
@@ -760,18 +896,30 @@ module srm_tb;
     u_drop.lose_frame();
     u_modem.hunt();
     power_on();
+    first = u_add.byte_index < 12 ? u_add.frame_count : u_add.frame_count + 1;
 
-    // reset values, before the first pointer word
+    // reset values, the interpreter state before the first pointer word
+    // and the interrupt status before the first container enters NORM
     reg_expect(REG_ADD_STATUS, 32'h2, 32'h03FF0003, "container 0 in LOP with A = 0 after reset");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7F, "IRQ_STATUS reset");
     reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID");
     reg_expect(REG_CONTROL, 32'h0, 32'hFFFFFFFF, "CONTROL reset");
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE reset");
     reg_expect(REG_MBIST, 32'h0, 32'h03FF0007, "MBIST reset");
-    discover_containers();
+    discover_containers(1);
+    set = all_built();
+
+    // All AU-3s justified in one pointer frame (R6). The counters are
+    // cleared before it, and the requests wait for the fourth frame from
+    // the framer's first J0, the first whose pointer finds every container
+    // in NORM.
+    clear_counters(REG_ADD_COUNT, set, 1, 1);
+    clear_counters(REG_ADD_COUNT, set, 7, 7);
     for (int p = 0; p < 8; p++)
       reg_expect(REG_PROFILE + 12'(p), {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE reset");
-    set = all_built();
+    u_add.wait_byte(first + 2, ROW_BYTES);
+    for (int n = 0; n < CONTAINERS; n++)
+      u_add.request_inc[n] = 1;
 
     // writes and unlisted addresses
     reg_write(REG_IRQ_ENABLE, 32'h55);
@@ -801,13 +949,8 @@ module srm_tb;
     if (value != 32'h53524D01)
       tb_error($sformatf("read-and-clear of ID returns %08x", value));
 
-    // all twelve AU-3s justified in one pointer frame (R6)
-    u_add.wait_frame(4);
-    clear_counters(REG_ADD_COUNT, set, 1, 1);
-    clear_counters(REG_ADD_COUNT, set, 7, 7);
-    for (int n = 0; n < CONTAINERS; n++)
-      u_add.request_inc[n] = 1;
-    u_add.wait_byte(u_add.frame_count + 1, 4 * ROW_BYTES);
+    // the increments of that frame
+    u_add.wait_byte(first + 3, 4 * ROW_BYTES);
     for (int n = 0; n < built_containers; n++) begin
       expect_count(REG_ADD_COUNT, 16 * n + 1, 1, 1, $sformatf("container %0d increment in the frame of twelve", n));
       expect_count(REG_ADD_COUNT, 16 * n + 7, 0, 0, $sformatf("container %0d INVALID words", n));
@@ -856,26 +999,30 @@ module srm_tb;
       u_add.j0_extra = 160;
       j0_edge = $realtime + 160 * add_period;
       offset = -315.0 + 7.0 * trial;
-      u_spi.transfer(1'b1, 1'b1, REG_ADD_COUNT + 12'hC0, 32'h0, value, 56, j0_edge + offset - 1600.0);
+      u_spi.transfer(1'b1, 1'b1, REG_ADD_COUNT + 12'hC0, 32'h0, value, 56, j0_edge + offset - u_spi.COMMAND_RISE);
       counted += value;
     end
-    u_add.wait_frame(u_add.frame_count + 2);
-    reg_read_clear(REG_ADD_COUNT + 12'hC0, value);
-    counted += value;
+
+    // The framer counts from the last extra J0, so the next J0 of the bus
+    // slips as well. The count of that slip, or of one more extra J0 when
+    // the bus J0 is far off, is left in the counter for the frames cut
+    // short: one inside the command, which clears nothing, and one after
+    // it, which clears (interface 10.1). The bus J0 after an extra one
+    // comes only after the run.
+    if (next_add_j0(0.0) - $realtime > 40000.0) begin
+      @(posedge add_clk);
+      u_add.j0_extra = 8;
+      wait_us(3.0);
+    end else
+      u_add.wait_byte(u_add.frame_count + (u_add.byte_index >= 24 ? 1 : 0), 24 + 200);
     slips = u_add.slip_count;
-    if (counted != slips)
-      tb_error($sformatf("read-and-clear sweep: counters returned %0d add frame slips, %0d happened", counted, slips));
+    u_spi.transfer(1'b1, 1'b1, REG_ADD_COUNT + 12'hC0, 32'h0, value, 12);
+    reg_read(REG_ADD_COUNT + 12'hC0, value);
+    if (slips == counted || value != 32'(slips - counted))
+      tb_error($sformatf("read-and-clear sweep: %0d add frame slips returned, %0d left after a read cut in its command, %0d happened",
+                         counted, value, slips));
     else
       tb_note($sformatf("read-and-clear sweep: %0d add frame slips counted once each", slips));
-
-    // read-and-clear cut short inside its command, and after the command
-    // was received (interface 10.1: the counter is then cleared)
-    u_add.slip_count = 0;
-    @(posedge add_clk);
-    u_add.j0_extra = 100;
-    u_add.wait_frame(u_add.frame_count + 2);
-    u_spi.transfer(1'b1, 1'b1, REG_ADD_COUNT + 12'hC0, 32'h0, value, 12);
-    reg_expect(REG_ADD_COUNT + 12'hC0, 32'(u_add.slip_count), 32'hFFFFFFFF, "read-and-clear cut in its command");
     u_spi.transfer(1'b1, 1'b1, REG_ADD_COUNT + 12'hC0, 32'h0, value, 20);
     reg_expect(REG_ADD_COUNT + 12'hC0, 32'h0, 32'hFFFFFFFF, "read-and-clear cut after its command");
     reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -895,6 +1042,9 @@ module srm_tb;
     int priorities [CONTAINERS] = '{15, 3, 8, 8, 1, 12, 2, 9, 4, 6, 5, 7};
     int target;
     int delta;
+    int goal;
+    realtime governed;
+    logic [31:0] value;
 
     power_on();
     u_modem.profile_value = 3'd7;
@@ -910,28 +1060,39 @@ module srm_tb;
       drops[n] = 0;
     end
     set = expected_slot_map(7);
-    wait_locked(set, 14, "profile 7");
-    allow_hits(12'hFFF, 1'b0);
+
+    // restore, drop and sync counters cleared while the containers lock,
+    // once the first slot maps have been received
+    u_modem.wait_frames(3);
     clear_counters(REG_DROP_COUNT, all_built(), 4, 5);
     for (int code = 12'hC0; code <= 12'hC3; code++) begin
       logic [31:0] unused;
       reg_read_clear(REG_DROP_COUNT + 12'(code), unused);
     end
     reg_write(REG_IRQ_STATUS, 32'hFF);
+
+    // One change a frame, one cycle before, at and after the first-word
+    // edge (R2); containers carried throughout must not be hit. The first
+    // is made while the drop side locks, since it governs a frame two
+    // frames later, which must find every container locked.
+    change_profile(6, -1, "one cycle before");
+    governed = $realtime + 2 * 125000.0;
+    wait_locked(set, 14, "profile 7");
+    allow_hits(12'hFFF, 1'b0);
+    if ($realtime > governed - 10000.0)
+      tb_error("profile 7: containers locked after the frame of the first change");
     check_rx_status("profile 7");
     for (int n = 0; n < CONTAINERS; n++) begin
       ais_base[n] = u_drop.ais_entries[n];
       flag_base[n] = u_drop.new_data_flags[n];
     end
-
-    // one change a frame, one cycle before, at and after the first-word
-    // edge (R2); containers carried throughout must not be hit
-    change_profile(6, -1, "one cycle before");
     change_profile(7, 0, "at the edge");
     change_profile(5, 1, "one cycle after");
     change_profile(3, 0, "four containers, ties to the lower number");
     change_profile(4, -1, "profile too small for its slots");
-    u_modem.wait_frames(3);
+    goal = u_modem.frames_checked + 3;
+    while (!all_ais() && u_modem.frames_checked < goal)
+      wait_us(1.0);
     for (int n = 0; n < built_containers; n++)
       if (!u_drop.ais_frame[n])
         tb_error($sformatf("container %0d not AIS-P with no slots in the frame", n));
@@ -942,25 +1103,20 @@ module srm_tb;
     u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0100);
     u_modem.wait_frames(3);
     set = expected_slot_map(6);
+    target = 8;
+    watched = 12'h1AC;
+    wait_radio_locked(set, 8, "restored");
+    clear_counters(REG_DROP_COUNT, watched, 0, 1);
+    clear_counters(REG_DROP_COUNT, watched, 7, 7);
+    clear_counters(REG_ADD_COUNT, 12'(1 << target), 3, 3);
     wait_locked(set, 8, "restored");
     allow_hits(12'hFFF, 1'b0);
     for (int n = 0; n < built_containers; n++)
       if (set[n] && restores[n] > 0 && (u_drop.ais_entries[n] == ais_base[n] || u_drop.new_data_flags[n] == flag_base[n]))
         tb_error($sformatf("container %0d: %0d AIS-P entries and %0d new data flags over its drop and restore", n,
                            u_drop.ais_entries[n] - ais_base[n], u_drop.new_data_flags[n] - flag_base[n]));
-    check_rx_status("profile 6");
-    for (int n = 0; n < built_containers; n++) begin
-      expect_count(REG_DROP_COUNT, 16 * n + 4, restores[n], restores[n], $sformatf("container %0d restores", n));
-      expect_count(REG_DROP_COUNT, 16 * n + 5, drops[n], drops[n], $sformatf("container %0d drops", n));
-    end
-    reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10, "restore and drop interrupt status");
 
     // header errors and slot pointer errors at profile 6, NDF on the add bus
-    target = 8;
-    watched = 12'h1AC;
-    clear_counters(REG_DROP_COUNT, watched, 0, 1);
-    clear_counters(REG_DROP_COUNT, watched, 7, 7);
-    clear_counters(REG_ADD_COUNT, 12'(1 << target), 3, 3);
     hit_allowed[target] = 1;
     flag_base[target] = u_drop.new_data_flags[target];
     u_add.request_value[target] = (u_add.plan_true[target] + 200) % 690;
@@ -977,7 +1133,16 @@ module srm_tb;
       u_modem.corrupt(k, u_modem.CORRUPT_ADD, 7, delta);
     u_modem.corrupt(5, u_modem.CORRUPT_ADD, 2, 5);
     u_modem.corrupt(6, u_modem.CORRUPT_ADD, 2, 5);
-    u_modem.wait_frames(7);
+    goal = u_modem.frames_checked + 7;
+
+    // the restores and drops read while the errors pass, which add none
+    check_rx_status("profile 6");
+    for (int n = 0; n < built_containers; n++) begin
+      expect_count(REG_DROP_COUNT, 16 * n + 4, restores[n], restores[n], $sformatf("container %0d restores", n));
+      expect_count(REG_DROP_COUNT, 16 * n + 5, drops[n], drops[n], $sformatf("container %0d drops", n));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10, "restore and drop interrupt status");
+    wait_checked(goal);
     wait_locked(set, 6, "after the slot pointer errors");
     allow_hits(12'hFFF, 1'b0);
     expect_count(REG_DROP_COUNT, 12'hC0, 4, 4, "CRC errors in SYNC");
@@ -1000,11 +1165,25 @@ module srm_tb;
     u_modem.corrupt(1, u_modem.CORRUPT_HEADER, 3, 16'h8000);
     u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0002);
     u_modem.corrupt(3, u_modem.CORRUPT_HEADER, 0, 16'h0001);
-    u_modem.wait_frames(4);
+    goal = u_modem.frames_checked + 4;
+    forever begin
+      logic [11:0] waiting;
+      waiting = '0;
+      for (int n = 0; n < built_containers; n++)
+        waiting[n] = set[n] && u_drop.ais_entries[n] == ais_base[n];
+      if (waiting == '0 || u_modem.frames_checked >= goal)
+        break;
+      wait_us(1.0);
+    end
     for (int n = 0; n < built_containers; n++)
       if (set[n] && u_drop.ais_entries[n] == ais_base[n])
         tb_error($sformatf("container %0d not sent as AIS-P after the sync loss", n));
-    u_modem.wait_frames(2);
+
+    // sync found again within two frames
+    goal = u_modem.frames_checked + 2;
+    do
+      reg_read(REG_RX_STATUS, value);
+    while (!value[0] && u_modem.frames_checked < goal);
     expect_count(REG_DROP_COUNT, 12'hC1, 1, 1, "sync losses");
     expect_count(REG_DROP_COUNT, 12'hC2, 1, 1, "sync acquisitions");
     reg_expect(REG_IRQ_STATUS, 32'h16, 32'h16, "sync lost, found and restores");
@@ -1015,23 +1194,22 @@ module srm_tb;
   // Store fill and clocks apart
   // ================================================================
 
-  task automatic check_fill(logic [11:0] set, int frames, string what);
+  // latched receive store fill of every container of the set
+  task automatic check_fill(logic [11:0] set, string what);
     logic [31:0] value;
-    clear_counters(REG_ADD_COUNT, set, 10, 10);
-    clear_counters(REG_DROP_COUNT, set, 11, 11);
-    for (int frame = 0; frame < frames; frame++) begin
-      u_modem.wait_frames(1);
-      for (int n = 0; n < built_containers; n++)
-        if (set[n]) begin
-          int fill;
-          reg_read(REG_DROP_STATUS + 12'(n), value);
-          fill = int'(value[13:4]);
-          if (!value[0] || value[1])
-            tb_error($sformatf("%s: DROP_STATUS_%0d %08x, expected carried and not AIS-P", what, n, value));
-          if (fill < 256 - 40 || fill > 256 + 40)
-            tb_error($sformatf("%s: container %0d latched fill %0d", what, n, fill));
-        end
-    end
+    for (int n = 0; n < built_containers; n++)
+      if (set[n]) begin
+        int fill;
+        reg_read(REG_DROP_STATUS + 12'(n), value);
+        fill = int'(value[13:4]);
+        if (!value[0] || value[1])
+          tb_error($sformatf("%s: DROP_STATUS_%0d %08x, expected carried and not AIS-P", what, n, value));
+        if (fill < 256 - 40 || fill > 256 + 40)
+          tb_error($sformatf("%s: container %0d latched fill %0d", what, n, fill));
+      end
+  endtask
+
+  task automatic check_slips(logic [11:0] set, string what);
     for (int n = 0; n < built_containers; n++)
       if (set[n]) begin
         expect_count(REG_ADD_COUNT, 16 * n + 10, 0, 0, $sformatf("%s: container %0d transmit store slips", what, n));
@@ -1039,12 +1217,15 @@ module srm_tb;
       end
   endtask
 
-  // three containers at the top profile with the modem clock off by +ppm
-  // (R4), then at an even pace below the full rate, then one container (R1)
+  // Three containers at the top profile with the modem clock off by +ppm
+  // (R4), then for one frame each at an even pace below the full rate and
+  // with one container (R1), then containers 6 and 7 join.
   task automatic run_store();
     logic [11:0] set;
+    logic [11:0] single;
     int frames;
     int bound;
+    int base;
     int radio_base [CONTAINERS];
     int drop_base [CONTAINERS];
 
@@ -1054,6 +1235,7 @@ module srm_tb;
     program_profile(1, 6250, 1);
     program_profile(2, 6250, 3);
     program_profile(3, 5000, 3);
+    program_profile(4, 6250, 3);
     // the last container the chip is built with leads, so that the
     // one-container frame starts at its highest slot
     program_container(built_containers - 1, 1, 15);
@@ -1074,8 +1256,23 @@ module srm_tb;
         radio_base[n] = u_modem.justify_positive[n] + u_modem.justify_negative[n];
         drop_base[n] = u_drop.increments[n] + u_drop.decrements[n];
       end
+    clear_counters(REG_ADD_COUNT, set, 10, 10);
+    clear_counters(REG_DROP_COUNT, set, 11, 11);
+
+    // Adjustments over four frames at full pace, fill checked in each.
+    // Profile 3 is sampled at the edge that ends them, so it governs
+    // frames N + 2 and N + 3 from that edge (N).
     frames = 4;
-    u_modem.wait_frames(frames);
+    for (int frame = 0; frame < frames; frame++) begin
+      if (frame < frames - 1)
+        u_modem.wait_frames(1);
+      else begin
+        u_modem.jitter = 7;
+        change_profile(3, 0, "three containers, even pace");
+        base = u_modem.frames_checked;
+      end
+      check_fill(set, "three containers, full pace");
+    end
     bound = int'((ppm < 0 ? -ppm : ppm) * 1.0e-6 * VC3_BYTES * (frames + 2)) + 1;
     for (int n = 0; n < built_containers; n++)
       if (set[n]) begin
@@ -1097,27 +1294,33 @@ module srm_tb;
           tb_error($sformatf("container %0d: counters give %0d radio and %0d AU-3 adjustments, the bench saw %0d and %0d",
                              n, sent[0] + sent[1], sent[2] + sent[3], radio, drop));
       end
-    check_fill(set, 1, "three containers, full pace");
+    check_slips(set, "three containers, full pace");
 
-    u_modem.jitter = 7;
-    change_profile(3, 0, "three containers, even pace");
-    u_modem.wait_frames(2);
-    check_fill(set, 1, "three containers, even pace");
-
-    u_modem.jitter = 0;
+    // Profile 1 governs frame N + 4 and profile 4 the frames after. Each
+    // fill is latched at the sync word of the next frame, which still
+    // carries the containers read. Containers 6 and 7 are enabled only
+    // once the slot map of frame N + 3 is fixed, since they would take
+    // slots of profile 3.
+    wait_checked(base + 1);
     change_profile(1, 0, "one container");
-    set = expected_slot_map(1);
-    u_modem.wait_frames(2);
-    check_fill(set, 1, "one container, full pace");
+    single = expected_slot_map(1);
+    program_container(6, 1, 14);
+    program_container(7, 1, 14);
+    tb_note($sformatf("containers 6 and 7 join: profile 4 (map %03x) at the next first-word edge", expected_slot_map(4)));
+    expect_carried(single, expected_slot_map(4));
+    far_end_start(7);
+    u_modem.change_profile(3'd4, 0);
+    wait_checked(base + 3);
+    check_fill(set, "three containers, even pace");
+    check_slips(set, "three containers, even pace");
+    u_modem.jitter = 0;
+    wait_checked(base + 5);
+    check_fill(single, "one container, full pace");
+    check_slips(single, "one container, full pace");
 
     // containers 6 and 7 join, so that the frame starts at container 6
     // and carries no container below it; the bench plays the far end of
     // container 7
-    program_profile(4, 6250, 3);
-    program_container(6, 1, 14);
-    program_container(7, 1, 14);
-    far_end_start(7);
-    change_profile(4, 0, "containers 6 and 7 join");
     set = expected_slot_map(4);
     wait_locked(set, 10, "containers 6 and 7 join");
     allow_hits(12'hFFF, 1'b0);
@@ -1157,6 +1360,8 @@ module srm_tb;
   task automatic run_mbist();
     logic [31:0] value;
     int polls;
+    int frame;
+    int place;
 
     power_on();
     discover_containers();
@@ -1167,7 +1372,7 @@ module srm_tb;
     reg_expect(REG_MBIST, 32'h4, 32'h7, "MBIST refused without DP_RESET");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h20, "no MBIST done when refused");
 
-    // with DP_RESET
+    // with DP_RESET, the drop bus keeping its frame with AIS-P throughout
     expect_break();
     u_drop.enabled = 0;
     write_control(32'h4);
@@ -1175,6 +1380,10 @@ module srm_tb;
     u_drop.enabled = 1;
     u_modem.expect_idle = 1;
     u_modem.hunt();
+    for (int n = 0; n < built_containers; n++)
+      u_drop.expect_ais[n] = 1;
+    frame = u_drop.frame_count;
+    place = u_drop.byte_index;
     reg_write(REG_MBIST, 32'h1);
     polls = 0;
     do begin
@@ -1189,18 +1398,27 @@ module srm_tb;
     reg_expect(REG_IRQ_STATUS, 32'h20, 32'h20, "MBIST done status");
     if (irq !== 1'b1)
       tb_error("irq low with MBIST done enabled");
-    foreach (mbist_zero_counters[k])
-      reg_expect(mbist_zero_counters[k], 32'h0, 32'hFFFFFFFF, "counter after MBIST");
-    for (int n = 0; n < built_containers; n++)
-      u_drop.expect_ais[n] = 1;
-    wait_us(150.0);
+
+    // at least one row of AU-3 pointers judged in reset
+    if (place >= 3 * ROW_BYTES + 24)
+      frame++;
+    if (u_drop.frame_count < frame)
+      wait_drop_byte(0, 3 * ROW_BYTES, "MBIST");
+    wait_drop_byte(3 * ROW_BYTES + 24, FRAME_BYTES, "MBIST");
     u_modem.expect_idle = 0;
     write_control(32'h0);
     for (int n = 0; n < built_containers; n++)
       u_drop.expect_ais[n] = 0;
     if (u_drop.j0_misplaced != 0)
       tb_error("MBIST: drop frame moved");
-    u_modem.wait_frames(3);
+
+    // Counters read before the radio link syncs again, which is the first
+    // event the datapath could count. The link is back once the modem has
+    // checked a whole frame after the reset; the header sequence of the
+    // frames after a DP_RESET is judged in the resets and pointer runs.
+    foreach (mbist_zero_counters[k])
+      reg_expect(mbist_zero_counters[k], 32'h0, 32'hFFFFFFFF, "counter after MBIST");
+    u_modem.wait_frames(1);
   endtask
 
   logic [11:0] mbist_zero_counters [8] = '{12'h100, 12'h101, 12'h1BF, 12'h1FF, 12'h200, 12'h2C3, 12'h2FF, 12'h2B7};
@@ -1246,7 +1464,11 @@ module srm_tb;
     void'($value$plusargs("trace_add=%d", trace_add));
     void'($value$plusargs("trace_radio=%d", u_modem.trace_container));
     tb_note($sformatf("run %s, seed %0d, clocks %.4f %.4f %.6f ns", test_name, seed, core_period, add_period, mdm_period));
-    clocks_go = 1;
+    fork
+      drive_core_clock();
+      drive_add_clock();
+      drive_mdm_clock();
+    join_none
     check_header_vectors();
 
     case (test_name)

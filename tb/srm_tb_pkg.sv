@@ -205,38 +205,99 @@ package srm_tb_pkg;
   longint checker_index [2][CONTAINERS];
   byte unsigned checker_probe [2][CONTAINERS][PROBE];
   int checker_probe_count [2][CONTAINERS];
+  int checker_probe_place [2][CONTAINERS];
   longint checker_bytes [2][CONTAINERS];
   string direction_name [2] = '{"radio", "drop"};
+
+  // ================================================================
+  // Reports of the monitors
+  // ================================================================
+
+  // The monitors report through these static methods. A method stays out
+  // of line, so its strings are built when it runs and not at every byte
+  // that a monitor takes.
+  class report;
+    static function void error(string text);
+      tb_error(text);
+    endfunction
+
+    static function void note(string text);
+      tb_note(text);
+    endfunction
+
+    // a fault or note about one container in one direction
+    static function void container_error(int d, int n, string text);
+      tb_error($sformatf("%s container %0d%s", direction_name[d], n, text));
+    endfunction
+
+    static function void container_note(int d, int n, string text);
+      tb_note($sformatf("%s container %0d%s", direction_name[d], n, text));
+    endfunction
+
+    // probe bytes that no VC-3 on the add bus holds
+    static function void unknown_probe(int d, int n);
+      container_error(d, n, $sformatf(": VC-3 bytes %02x %02x %02x %02x from place %0d were never put on the add bus%s",
+                                      checker_probe[d][n][0], checker_probe[d][n][1], checker_probe[d][n][2],
+                                      checker_probe[d][n][3], checker_probe_place[d][n], locate(d, n)));
+    endfunction
+
+    // a drop bus fault, judged only while the monitor is enabled
+    static function void drop(bit judged, int frame, int place, string text);
+      if (judged)
+        tb_error($sformatf("drop frame %0d byte %0d: %s", frame, place, text));
+    endfunction
+
+    // the container stops or restarts; an error unless the test expects it
+    static function void hit(int d, int n, string reason);
+      if (checker_locked[d][n]) begin
+        if (!hit_allowed[n])
+          tb_error($sformatf("%s container %0d hit: %s", direction_name[d], n, reason));
+        else if (verbose)
+          tb_note($sformatf("%s container %0d restarts: %s", direction_name[d], n, reason));
+      end
+      checker_locked[d][n] = 0;
+      checker_probe_count[d][n] = -1;
+    endfunction
+
+    // where the bytes of a failed probe lie in the history, for the report
+    static function string locate(int d, int n);
+      longint first;
+      first = history_count[n] > HISTORY_BYTES - 1024 ? history_count[n] - (HISTORY_BYTES - 1024) : 0;
+      for (longint at = history_count[n] - PROBE; at >= first; at--) begin
+        bit same;
+        same = 1;
+        for (int i = 0; i < PROBE && same; i++)
+          if (history_data[n][(at + i) % HISTORY_BYTES] != checker_probe[d][n][i])
+            same = 0;
+        if (same)
+          for (int serial = serial_count[n] - 1; serial >= 0; serial--)
+            if (serial_start[n][serial % HISTORY_SERIALS] <= at)
+              return $sformatf(" (they are VC-3 %0d from byte %0d)", serial, at - serial_start[n][serial % HISTORY_SERIALS]);
+      end
+      return "";
+    endfunction
+  endclass
 
   function automatic void checker_reset();
     for (int d = 0; d < 2; d++)
       for (int n = 0; n < CONTAINERS; n++) begin
         checker_locked[d][n] = 0;
         checker_probe_count[d][n] = -1;
+        checker_probe_place[d][n] = 0;
         checker_bytes[d][n] = 0;
       end
   endfunction
 
-  // the container stops or restarts; an error unless the test expects it
-  function automatic void checker_hit(int d, int n, string reason);
-    if (checker_locked[d][n]) begin
-      if (!hit_allowed[n])
-        tb_error($sformatf("%s container %0d hit: %s", direction_name[d], n, reason));
-      else if (verbose)
-        tb_note($sformatf("%s container %0d restarts: %s", direction_name[d], n, reason));
-    end
-    checker_locked[d][n] = 0;
-    checker_probe_count[d][n] = -1;
-  endfunction
-
   function automatic bit checker_search(int d, int n);
     int oldest;
+    int place;
     oldest = serial_count[n] > HISTORY_SERIALS - 4 ? serial_count[n] - (HISTORY_SERIALS - 4) : 0;
+    place = checker_probe_place[d][n];
     for (int serial = serial_count[n] - 1; serial >= oldest; serial--) begin
       longint start;
       bit same;
-      start = serial_start[n][serial % HISTORY_SERIALS];
-      if (serial_length(n, serial) < PROBE || history_count[n] - start > HISTORY_BYTES - 1024)
+      start = serial_start[n][serial % HISTORY_SERIALS] + place;
+      if (serial_length(n, serial) < place + PROBE || history_count[n] - start > HISTORY_BYTES - 1024)
         continue;
       same = 1;
       for (int i = 0; i < PROBE; i++)
@@ -244,41 +305,36 @@ package srm_tb_pkg;
           same = 0;
       if (same) begin
         checker_serial[d][n] = serial;
-        checker_index[d][n] = PROBE;
+        checker_index[d][n] = place + PROBE;
         return 1;
       end
     end
     return 0;
   endfunction
 
-  // where the bytes of a failed probe lie in the history, for the report
-  function automatic string checker_locate(int d, int n);
-    longint first;
-    first = history_count[n] > HISTORY_BYTES - 1024 ? history_count[n] - (HISTORY_BYTES - 1024) : 0;
-    for (longint at = history_count[n] - PROBE; at >= first; at--) begin
-      bit same;
-      same = 1;
-      for (int i = 0; i < PROBE && same; i++)
-        if (history_data[n][(at + i) % HISTORY_BYTES] != checker_probe[d][n][i])
-          same = 0;
-      if (same)
-        for (int serial = serial_count[n] - 1; serial >= 0; serial--)
-          if (serial_start[n][serial % HISTORY_SERIALS] <= at)
-            return $sformatf(" (they are VC-3 %0d from byte %0d)", serial, at - serial_start[n][serial % HISTORY_SERIALS]);
-    end
-    return "";
+  // place in its VC-3 of the byte at a sequence position that is not
+  // fixed stuff, J1 at 0
+  function automatic int vc3_place(int position);
+    return position - 2 * (position / 87) - (position % 87 > 29) - (position % 87 > 58);
   endfunction
 
-  // one VC-3 byte seen by a monitor, with its J1 mark
-  function automatic void checker_byte(int d, int n, byte unsigned value, bit j1);
+  // One VC-3 byte seen by a monitor, with its J1 mark. A monitor that
+  // knows the byte's place in its VC-3 from the pointer gives it, so that
+  // the checker can lock on any eight bytes and need not wait for a J1.
+  function automatic void checker_byte(int d, int n, byte unsigned value, bit j1, int place = -1);
     if (!checker_locked[d][n]) begin
-      if (j1)
+      if (j1) begin
         checker_probe_count[d][n] = 0;
+        checker_probe_place[d][n] = 0;
+      end else if (place >= 0 && (checker_probe_count[d][n] < 0
+                                  || place != checker_probe_place[d][n] + checker_probe_count[d][n])) begin
+        checker_probe_count[d][n] = place + PROBE <= VC3_BYTES ? 0 : -1;
+        checker_probe_place[d][n] = place;
+      end
       if (checker_probe_count[d][n] < 0)
         return;
       if (checker_probe_count[d][n] > 0 && j1) begin
-        tb_error($sformatf("%s container %0d: J1 %0d bytes after the last", direction_name[d], n,
-                           checker_probe_count[d][n]));
+        report::container_error(d, n, $sformatf(": J1 %0d bytes after the last", checker_probe_count[d][n]));
         checker_probe_count[d][n] = 0;
       end
       checker_probe[d][n][checker_probe_count[d][n]] = value;
@@ -288,15 +344,13 @@ package srm_tb_pkg;
           checker_locked[d][n] = 1;
           checker_bytes[d][n] += PROBE;
           if (verbose)
-            tb_note($sformatf("%s container %0d locked on VC-3 %0d", direction_name[d], n, checker_serial[d][n]));
+            report::container_note(d, n, $sformatf(" locked on VC-3 %0d", checker_serial[d][n]));
         end else if (hit_allowed[n]) begin
           if (verbose)
-            tb_note($sformatf("%s container %0d: VC-3 not found (allowed)", direction_name[d], n));
+            report::container_note(d, n, ": VC-3 not found (allowed)");
           checker_probe_count[d][n] = -1;
         end else begin
-          tb_error($sformatf("%s container %0d: VC-3 from J1 %02x %02x %02x %02x was never put on the add bus%s",
-                             direction_name[d], n, checker_probe[d][n][0], checker_probe[d][n][1],
-                             checker_probe[d][n][2], checker_probe[d][n][3], checker_locate(d, n)));
+          report::unknown_probe(d, n);
           checker_probe_count[d][n] = -1;
         end
       end
@@ -309,7 +363,7 @@ package srm_tb_pkg;
     end
     if (checker_serial[d][n] >= serial_count[n]) begin
       if (!hit_allowed[n])
-        tb_error($sformatf("%s container %0d: more bytes than the add bus carried", direction_name[d], n));
+        report::container_error(d, n, ": more bytes than the add bus carried");
       checker_locked[d][n] = 0;
       checker_probe_count[d][n] = -1;
       return;
@@ -324,17 +378,18 @@ package srm_tb_pkg;
       if (expected != value || expect_j1 != j1) begin
         if (hit_allowed[n]) begin
           if (verbose)
-            tb_note($sformatf("%s container %0d: stream moved (allowed)", direction_name[d], n));
+            report::container_note(d, n, ": stream moved (allowed)");
         end else if (expect_j1 != j1)
-          tb_error($sformatf("%s container %0d: J1 mark %0d where VC-3 %0d byte %0d is", direction_name[d], n,
-                             j1, checker_serial[d][n], checker_index[d][n]));
+          report::container_error(d, n, $sformatf(": J1 mark %0d where VC-3 %0d byte %0d is", j1, checker_serial[d][n],
+                                                  checker_index[d][n]));
         else
-          tb_error($sformatf("%s container %0d: byte %02x, expected %02x (VC-3 %0d byte %0d)", direction_name[d], n,
-                             value, expected, checker_serial[d][n], checker_index[d][n]));
+          report::container_error(d, n, $sformatf(": byte %02x, expected %02x (VC-3 %0d byte %0d)", value, expected,
+                                                  checker_serial[d][n], checker_index[d][n]));
         checker_locked[d][n] = 0;
         checker_probe_count[d][n] = -1;
         if (j1) begin
           checker_probe_count[d][n] = 1;
+          checker_probe_place[d][n] = 0;
           checker_probe[d][n][0] = value;
         end
         return;
