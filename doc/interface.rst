@@ -521,7 +521,10 @@ falls at the pointer's offset. A container that is not carried, or has
 pointer 1023, is sent as AIS-P, and so is every container during DP_RESET.
 A container stopped in mid-frame (dropped, restarted, or its pointer turned
 1023) sends 0xFF for the rest of that pointer frame, and AIS-P from the next
-one; a pointer word once begun in H1 is always completed in H2. The four
+one until its restart completes; a pointer word once begun in H1 is always
+completed in H2. A restarted container whose store already holds the 256
+bytes and a J1 when the next pointer frame begins sends that frame with the
+new pointer and N = 1001, with no AIS-P frame between. The four
 frame spacing also holds after a new data flag, and the fill limits are not
 applied in the first frame after one, whose latched fill may predate the
 centring. A byte that the store cannot give is sent as 0x00 and counted as
