@@ -57,6 +57,10 @@ module drop_bus_mon
   int     ff_place [CONTAINERS];
   int     mid_frame_stops = 0;
 
+  // how each stop ended at the next pointer word
+  int     stops_to_ais [CONTAINERS];
+  int     stops_to_pointer [CONTAINERS];
+
   function automatic void clear_statistics();
     for (int n = 0; n < CONTAINERS; n++) begin
       increments[n] = 0;
@@ -90,6 +94,8 @@ module drop_bus_mon
       stopping[n] = 0;
       ff_count[n] = 0;
       ff_j1_at[n] = -1;
+      stops_to_ais[n] = 0;
+      stops_to_pointer[n] = 0;
     end
     clear_statistics();
   end
@@ -104,18 +110,33 @@ module drop_bus_mon
     flag = word[15:12];
     value = word[9:0];
 
-    // a stop in the last pointer frame must lead to AIS-P here
-    if (stopping[n] && word != 16'hFFFF)
-      report::drop(enabled, frame_count, byte_index,
-                   $sformatf("container %0d stopped in mid-frame, then pointer word %04x", n, word));
+    // waiting 0xFF bytes ahead of AIS-P or a new data flag were the stop
     if (ff_count[n] > 0) begin
-      if (word == 16'hFFFF) begin
+      if (word == 16'hFFFF || flag == 4'b1001) begin
+        stopping[n] = 1;
         mid_frame_stops++;
         report::hit(DROP, n, "stopped in mid-frame");
         ff_count[n] = 0;
         ff_j1_at[n] = -1;
       end else
         flush_ff(n);
+    end
+
+    // A stop in the last pointer frame leads to AIS-P here. A restarted
+    // container whose store has refilled may send its new pointer with
+    // N = 1001 at once instead, but one that the radio frame drops or
+    // sends with pointer 1023 has no restart under way.
+    if (stopping[n]) begin
+      if (word == 16'hFFFF)
+        stops_to_ais[n]++;
+      else if (flag == 4'b1001 && receive_carried[n] && receive_pointer[n] != POINTER_NONE) begin
+        stops_to_pointer[n]++;
+        ndf_previous[n] = 0;
+      end else
+        report::drop(enabled, frame_count, byte_index,
+                     $sformatf("container %0d stopped in mid-frame, then pointer word %04x%s", n, word,
+                               receive_carried[n] ? $sformatf(" (received pointer %0d)", receive_pointer[n])
+                                                  : " (not received)"));
     end
     stopping[n] = 0;
     adjust[n] = 0;

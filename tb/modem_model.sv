@@ -75,6 +75,9 @@ module modem_model
   int     frame_content = 0;
   logic [11:0] frame_map = '0;
   corruption_t frame_corruptions [$];
+  int     header_errors = 0;
+  int     receive_slots = 0;
+  int     receive_order [CONTAINERS];
 
   // per container tracking of the slot pointer
   bit     slot_carried [CONTAINERS];
@@ -103,6 +106,8 @@ module modem_model
     for (int n = 0; n < CONTAINERS; n++) begin
       slot_carried[n] = 0;
       slot_unknown[n] = 1;
+      receive_carried[n] = 0;
+      receive_pointer[n] = POINTER_NONE;
     end
     clear_statistics();
   end
@@ -128,6 +133,7 @@ module modem_model
         report::hit(RADIO, n, "transmit restart");
       slot_carried[n] = 0;
       slot_unknown[n] = 1;
+      receive_carried[n] = 0;
     end
   endfunction
 
@@ -359,8 +365,9 @@ module modem_model
   // The received slot of far_container is mapped afresh from the add
   // history, at least 1,200 bytes behind the add bus, with justifications
   // taken from far_codes (0 none, 1 positive, 2 negative). Its first frame
-  // carries the new data code and J1 in its first data byte.
+  // carries the new data code, with far_lead data bytes ahead of J1.
   int     far_container = -1;
+  int     far_lead = 0;
   int     far_codes [$];
   int     far_phase = 0;
   longint far_cursor = 0;
@@ -389,7 +396,7 @@ module modem_model
       far_serial = serial_count[n] - 1;
       while (far_serial > 0 && history_count[n] - serial_start[n][far_serial % HISTORY_SERIALS] < 1200)
         far_serial--;
-      far_cursor = serial_start[n][far_serial % HISTORY_SERIALS];
+      far_cursor = serial_start[n][far_serial % HISTORY_SERIALS] - far_lead;
     end
 
     code = 0;
@@ -459,6 +466,7 @@ module modem_model
       frame_map = word[11:0];
       frame_content = content_words(popcount12(word[11:0]));
       far_end_build();
+      receive_header();
     end
     content_word = -1;
     if (word_index < 4)
@@ -496,7 +504,28 @@ module modem_model
       if (content_word == slot_word + 1 && entry.kind == CORRUPT_JUSTIFY)
         word[13:8] ^= 6'(entry.value);
     end
+
+    // slot pointer as received
+    if (content_word >= 4 && content_word < 4 + 2 * receive_slots && content_word % 2 == 0)
+      receive_pointer[receive_order[(content_word - 4) / 2]] = int'(word[9:0]);
     return word;
+  endfunction
+
+  // The chip keeps the slot map over two bad headers in a row and drops
+  // every container at the third.
+  function automatic void receive_header();
+    bit bad;
+    bad = 0;
+    foreach (frame_corruptions[k])
+      if (frame_corruptions[k].kind == CORRUPT_HEADER)
+        bad = 1;
+    header_errors = bad ? header_errors + 1 : 0;
+    receive_slots = 0;
+    for (int n = 0; n < CONTAINERS; n++) begin
+      receive_carried[n] = frame_map[n] && header_errors < 3;
+      if (frame_map[n])
+        receive_order[receive_slots++] = n;
+    end
   endfunction
 
   // ================================================================

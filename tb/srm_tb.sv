@@ -516,6 +516,9 @@ module srm_tb;
     int frames;
     int origin;
     int polls;
+    int start_byte;
+    int to_ais;
+    int to_pointer;
     logic [31:0] value;
     int not_norm [CONTAINERS];
 
@@ -544,15 +547,17 @@ module srm_tb;
 
     // The bus starts at case frame 2, so that frames 2 to 4 of the
     // preamble give the three NORM words and the events follow at once.
-    // Bus and modem start 30 us ahead of a row of drop pointers: a slot
-    // that restarts on a J1 jump at the start of a radio frame then cannot
-    // refill its receive store before that row, and the row shows AIS-P.
+    // Bus and modem start 90 us ahead of a row of drop pointers, so that a
+    // drop restart at the start of a radio frame falls 35 us into a drop
+    // pointer frame. Whether its store refills before the next row then
+    // depends on where J1 lies in the slot (restart_phases).
     origin = -2;
     u_add.case_frames = frames;
     u_add.case_origin = origin;
     for (int n = 0; n < CONTAINERS; n++)
       u_add.case_active[n] = 1;
-    wait_drop_byte(3 * ROW_BYTES - int'(30000.0 / add_period), 3 * ROW_BYTES, "pointer case");
+    start_byte = (3 * ROW_BYTES - int'(90000.0 / add_period) + FRAME_BYTES) % FRAME_BYTES;
+    wait_drop_byte(start_byte, start_byte + 200, "pointer case");
     u_add.running = 1;
     u_modem.running = 1;
 
@@ -594,6 +599,10 @@ module srm_tb;
       for (int n = built_containers - 1; n >= 0; n--)
         if (!counted[n] && int'(case_counts[9 * n + 8]) < frame)
           next = n;
+      if (frame == restart_frame)
+        fork
+          restart_phases(restart_container);
+        join_none
       if (next >= 0) begin
         check_case_counts(next);
         counted[next] = 1'b1;
@@ -606,6 +615,16 @@ module srm_tb;
     for (int n = 0; n < built_containers; n++)
       if (!counted[n])
         check_case_counts(n);
+    if (!restart_done)
+      tb_error("pointer case: the drop restarts of the far end did not finish within the case");
+    to_ais = 0;
+    to_pointer = 0;
+    for (int n = 0; n < built_containers; n++) begin
+      to_ais += u_drop.stops_to_ais[n];
+      to_pointer += u_drop.stops_to_pointer[n];
+    end
+    $display("- drop stops in mid-frame in the pointer case: %0d followed by AIS-P, %0d by N = 1001 at once", to_ais,
+             to_pointer);
 
     // each spell out of NORM sends pointer 1023 once, and so may each J1
     // jump (NDF or three NEW), when the slot restarts before its new J1
@@ -630,6 +649,98 @@ module srm_tb;
       expect_count(REG_DROP_COUNT, 16 * n + 6, spells > 0 ? 1 : 0, spells + jumps,
                    $sformatf("container %0d pointer 1023 entries", n));
     end
+  endtask
+
+  // ================================================================
+  // Drop restarts on a J1 move, before and after the pointer row
+  // ================================================================
+
+  // The far end takes over the received slot of a container whose case
+  // has ended, from the frame given, and twice sends a new data code with
+  // a new pointer, which moves J1 and restarts the drop side. Each restart
+  // comes at the start of a radio frame, 90 us ahead of the next drop
+  // pointer row (run_pointer). The store needs some 42 us for 256 bytes.
+  int restart_container = 2;
+  int restart_frame = 10;
+  bit restart_done = 0;
+
+  task automatic restart_phases(int n);
+    int deadline;
+    deadline = u_drop.frame_count + 2;
+    while (!checker_locked[DROP][n] && u_drop.frame_count < deadline)
+      wait_us(1.0);
+    if (!checker_locked[DROP][n])
+      tb_error($sformatf("container %0d not through end to end before its drop restarts", n));
+
+    // J1 late in the slot: the store refills only after the next pointer
+    // row, which shows AIS-P
+    restart_case(n, 720, 0);
+
+    // J1 first: the store refills well before the next pointer row, which
+    // carries the new pointer with N = 1001
+    restart_case(n, 0, 1);
+    restart_done = 1;
+  endtask
+
+  task automatic restart_case(int n, int lead, bit direct);
+    int to_ais;
+    int to_pointer;
+    int flags;
+    int deadline;
+    real since_row;
+    int row_frame;
+    longint bytes;
+    string outcome;
+
+    to_ais = u_drop.stops_to_ais[n];
+    to_pointer = u_drop.stops_to_pointer[n];
+    flags = u_drop.new_data_flags[n];
+    hit_allowed[n] = 1;
+    u_modem.far_lead = lead;
+    u_modem.far_phase = 0;
+    u_modem.far_container = n;
+    deadline = u_drop.frame_count + 3;
+    while (u_modem.far_phase == 0 && u_drop.frame_count < deadline)
+      wait_us(0.2);
+    since_row = ((u_drop.byte_index - 3 * ROW_BYTES + FRAME_BYTES) % FRAME_BYTES) * add_period / 1000.0;
+
+    // the stop, then the next pointer word
+    while (u_drop.stops_to_ais[n] == to_ais && u_drop.stops_to_pointer[n] == to_pointer
+           && u_drop.frame_count < deadline)
+      wait_us(1.0);
+    if (u_drop.stops_to_ais[n] != to_ais)
+      outcome = "an AIS-P frame first";
+    else if (u_drop.stops_to_pointer[n] != to_pointer)
+      outcome = "N = 1001 at once";
+    else
+      outcome = "no stop";
+    if (direct && u_drop.stops_to_pointer[n] == to_pointer)
+      tb_error($sformatf("container %0d restarted with J1 %0d bytes into its slot: %s, expected N = 1001 at once", n,
+                         lead, outcome));
+    if (!direct && u_drop.stops_to_ais[n] == to_ais)
+      tb_error($sformatf("container %0d restarted with J1 %0d bytes into its slot: %s, expected an AIS-P frame first", n,
+                         lead, outcome));
+
+    // the new data flag, then the payload locks and stays right through
+    // the next pointer row, whose word carries N = 0110
+    while (u_drop.new_data_flags[n] == flags && u_drop.frame_count < deadline + 1)
+      wait_us(1.0);
+    while (!checker_locked[DROP][n] && u_drop.frame_count < deadline + 2)
+      wait_us(1.0);
+    if (u_drop.new_data_flags[n] == flags || !checker_locked[DROP][n])
+      tb_error($sformatf("container %0d restarted with J1 %0d bytes into its slot: %0d new data flags, drop payload %s",
+                         n, lead, u_drop.new_data_flags[n] - flags, checker_locked[DROP][n] ? "locked" : "not locked"));
+    $display("- drop restart of container %0d %.1f us into a drop pointer frame, J1 %0d bytes into its slot: %s, pointer %0d with N = 1001 in drop frame %0d",
+             n, since_row, lead, outcome, u_drop.accepted[n], u_drop.frame_count - (u_drop.byte_index < 3 * ROW_BYTES ? 1 : 0));
+    hit_allowed[n] = 0;
+    bytes = checker_bytes[DROP][n];
+    row_frame = u_drop.byte_index < 3 * ROW_BYTES + 36 ? u_drop.frame_count : u_drop.frame_count + 1;
+    while (u_drop.frame_count < row_frame || (u_drop.frame_count == row_frame && u_drop.byte_index < 3 * ROW_BYTES + 36))
+      wait_us(1.0);
+    if (!checker_locked[DROP][n] || checker_bytes[DROP][n] < bytes + 600)
+      tb_error($sformatf("container %0d restarted with J1 %0d bytes into its slot: %0d payload bytes right up to the next pointer row",
+                         n, lead, checker_bytes[DROP][n] - bytes));
+    hit_allowed[n] = 1;
   endtask
 
   // the newest bytes of a J1 trace hold the last J1 values

@@ -158,6 +158,15 @@ package srm_tb_pkg;
   endfunction
 
   // ================================================================
+  // Receive side, as the modem hands it to the chip
+  // ================================================================
+
+  // slot map and slot pointers of the received frames, after any error
+  // that the test puts in
+  bit receive_carried [CONTAINERS];
+  int receive_pointer [CONTAINERS];
+
+  // ================================================================
   // History of the VC-3 bytes put on the add bus
   // ================================================================
 
