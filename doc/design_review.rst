@@ -8,7 +8,8 @@ Burgee-SRM design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
-set of cases (S1 to S5) came from a later reading of the plan. Each finding
+set of cases (S1 to S5) came from a later reading of the plan, and case B1
+from a bench run at another traffic phase. Each finding
 below gives the failing case, its severity, the fix now in the plan or the
 specification, and the test or run that covers it. Severity is high where
 data or test access is lost and medium where a figure or a count is wrong.
@@ -112,7 +113,36 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - One bad header after a profile change lost every container for about 1 ms.
      - Each header carries the next frame's profile and map under its CRC, and a change applies one frame later.
-     - radio (profile change with a bad header)
+     - radio (profile change with a bad header: sync kept, the CRC error counted, every container relocked); that change comes while every container is still restoring, so the no-hit check does not apply to it
+   * - B1
+     - Medium
+     - A J1 move early in a drop pointer frame refills the store before the next pointer row. The specification asked both for AIS-P in that frame and for the new pointer as soon as the store holds 256 bytes and a J1.
+     - Section 9.3 settled: the refilled restart sends its pointer with N = 1001 at once, and AIS-P comes first only while the restart is incomplete.
+     - pointer (container 2 restarted 35 us into a drop pointer frame, with J1 late in its slot and with J1 at once)
+
+The bench itself was reworked for speed in commit 3dc923d, and the rework
+brought the following gaps to light. They are not closed.
+
+* The drop checker's error for more than 765 data bytes between two J1
+  bytes can never fire, because its count restarts at the J1 before it is
+  tested.
+* The first SPI access after ``rst_n`` starts 50 ns after its rising edge,
+  against the 100 ns that the interface's timing table asks of the master,
+  because the requirement asks for an access in the first cycle after a
+  reset. The run passes.
+* The mbist run carries no container, so its check of AIS-P during
+  DP_RESET would pass without it. The resets run makes the same check with
+  traffic.
+* After a sync loss, after a modem reset and for a one-frame pointer error,
+  the drop checker's record of what the chip receives can accept N = 1001
+  after a stop where the chip would send AIS-P. It never wrongly requires
+  AIS-P.
+* Case B1 is run 28 us and 48 us away from the next pointer row, so the
+  boundary of the refill decision itself is not tested.
+* One branch that the earlier bench reached only by its timing is no
+  longer reached: the mapper's prediction for slot pointer 764 after a
+  positive justification. Line and branch coverage stay at 98.5% and
+  96.8%.
 
 Checked and holding: die of 2,320 um a side from the ring and a core of
 about 1,600 um at 52%; SRAM rows of 1,250 um; 21 pads a side with none for
