@@ -24,11 +24,13 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    4    dbf4440     Sign-off, stopped    +0.608       0.000      +0.079       220 tracks  fill      46,977     first_signoff
    5    11a846f     make signoff         +0.524 (S)   0.000      +0.043 (S)   95 tracks   0 (S)     46,545     first_full_pass
    6    9449b7a     make signoff         +0.454 (S)   0.000      +0.060 (S)   149 tracks  0 (S)     46,516     first_full_pass
+   7    82ae7f5     make signoff         +0.454 (S)   0.000      +0.060 (S)   149 tracks  0 (S)     46,516     handoff_and_bench
+   8    3dc923d     make signoff         +0.454 (S)   0.000      +0.060 (S)   149 tracks  0 (S)     46,516     handoff_and_bench
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
 in every mode; the others are the flow's final report. The DRC column of
 run 4 names the fault that the kit's deck found (fill off the drawing
-grid). runs/signoff.csv holds the main figures of run 6, written by the
+grid). runs/signoff.csv holds the main figures of run 8, written by the
 sign-off command's ``--record`` option (``make signoff
 SIGNOFF_RECORD=--record``).

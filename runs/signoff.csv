@@ -1,8 +1,8 @@
 name,figure,value
 srm_chip,bench_containers,9
 srm_chip,bench_payload_mbps,440.64
-srm_chip,bench_steady_from_ns,1.05365e+06
-srm_chip,bench_steady_to_ns,2.25081e+06
+srm_chip,bench_steady_from_ns,677902
+srm_chip,bench_steady_to_ns,1.7509e+06
 srm_chip,cell_area_um2,830832
 srm_chip,container_payload_mbps,48.96
 srm_chip,core_area_um2,2.70323e+06
@@ -12,7 +12,7 @@ srm_chip,exceptions,24
 srm_chip,hold_slack_ns,0.059582
 srm_chip,max_delays_ns,8
 srm_chip,period_ns,8.333
-srm_chip,power_mw,90.9092
+srm_chip,power_mw,90.3843
 srm_chip,setup_slack_ns,0.454118
 srm_chip,synth_cells,38380
 srm_chip,timed_endpoints,70869

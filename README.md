@@ -16,15 +16,17 @@ built with `CONTAINERS = 9` (runs/containers.rst gives the reason).
 ## Status
 
 The chip is **not signed off**. `make signoff` on a clean checkout of
-commit 9449b7a (run 6, runs/first_full_pass.rst) built the sealed and
+commit 3dc923d (run 8, runs/handoff_and_bench.rst) built the sealed and
 filled GDS and ran the sign-off command whole, in the `func`, `shift` and
 `mbist` modes at the slow, typical and fast corners with extracted
 parasitics. Its verdict was SIGNOFF OPEN: 27 checks passed, including
 DRC (extra rules too), LVS, slack, crossings, gate-level simulation and
-IR drop, and two stand open in signoff/pending. Every own check and its
-test on a bad input passed. The figures below come from run 6 unless the
-table names another run. Run 5, at 11a846f, gave the same verdict but
-missed the `core_clk` skew, which the clock-stage change of run 6 mended.
+IR drop, and two stand open in signoff/pending. Every own check, the
+hand-off views among them, and its test on a bad input passed. The
+figures below come from run 8 unless the table names another run. The
+layout is that of run 6 (9449b7a), which runs 7 and 8 rebuilt exactly.
+Commit 3494095 adds directed restart cases to the bench's pointer run;
+a CI dry run of it gave the same coverage and mutant figures.
 
 The RTL is frozen from commit 11a846f (doc/plan.rst, section 10). A later
 RTL change needs a reason from a report, a review finding or a failing
@@ -35,27 +37,29 @@ results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, every mode | slack >= 0 | +0.454 ns (sign-off command, extracted, 5% OCV) | 6 |
-| Hold at the fast corner, every mode | slack >= 0 | +0.060 ns (sign-off command) | 6 |
-| core_clk insertion from its pad | <= 3.5 ns | 2.988 ns | 6, clock script |
-| core_clk skew | <= 0.6 ns | 0.427 ns (run 5: 0.726 ns, missed) | 6, clock script |
-| Modem transmit registers' clock branch | <= 1.2 ns | 0.861 to 0.973 ns | 6, clock script |
-| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 6 |
-| Router markers, antenna violations | 0 | 0, 0 | 6 |
-| Slew, capacitance, fanout | within limits | **spi_miso pad at 10.35 pF of its 10 pF tables**; rest met | 6, pending |
-| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 6 |
-| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 6, bench `+test=workload` |
+| Setup at the slow corner, every mode | slack >= 0 | +0.454 ns (sign-off command, extracted, 5% OCV) | 8 |
+| Hold at the fast corner, every mode | slack >= 0 | +0.060 ns (sign-off command) | 8 |
+| core_clk insertion from its pad | <= 3.5 ns | 2.988 ns | 8, clock script |
+| core_clk skew | <= 0.6 ns | 0.427 ns (run 5: 0.726 ns, missed) | 8, clock script |
+| Modem transmit registers' clock branch | <= 1.2 ns | 0.861 to 0.973 ns | 8, clock script |
+| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 8 |
+| Router markers, antenna violations | 0 | 0, 0 | 8 |
+| Slew, capacitance, fanout | within limits | **spi_miso pad at 10.35 pF of its 10 pF tables**; rest met | 8, pending |
+| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 8 |
+| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 8, bench `+test=workload` |
 | Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst |
-| Instances | about 31,000 | 38,380 synthesized cells with buffers, 46,516 placed after the tree and repair | 6 |
-| Utilization | at most the placement density, 62% | 55.8% | 6 |
-| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.351%, VSS 1.311% at 1.25 x 43.94 mW; sign-off 0.52% at 1.0 x (limit 1.6%) | 6 |
-| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | 20.2% worst (Metal1 rail) | 6 |
-| Clock trunk mean current | <= 50% of LEF DC limit | 10.5% worst (core_clk) | 6 |
-| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 6, scan shift simulation |
-| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 6, four-state |
-| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (83%), missed**; 15 of 20 in control | 6, pending |
-| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants, electrical) | 6 |
+| Instances | about 31,000 | 38,380 synthesized cells with buffers, 46,516 placed after the tree and repair | 8 |
+| Utilization | at most the placement density, 62% | 55.8% | 8 |
+| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.350%, VSS 1.329% at 1.25 x 43.92 mW; sign-off 0.52% at 1.0 x (limit 1.6%) | 8 |
+| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | 20.2% worst (Metal1 rail) | 8 |
+| Clock trunk mean current | <= 50% of LEF DC limit | 10.5% worst (core_clk) | 8 |
+| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 8, scan shift simulation |
+| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 8, four-state |
+| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (83%), missed**; 15 of 20 in control | 8, pending |
+| Line and branch coverage | >= 90% | 98.5% lines, 96.8% branches | 8 |
+| Bench runs together | under 40 s | 33 s in sequence on a quiet machine; **the sign-off command counted 45 s** with its runs side by side (40.5 s in a CI dry run of 3494095) | 8 |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty per corner | 7 of 7 agree with the die's 68 signal ports and size | 8, handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants, electrical) | 8 |
 
 Two items stay open in signoff/pending. Every tri-state pad of the kit
 has delay tables that end at 10 pF, and `spi_miso` sees the 10 pF board
@@ -64,6 +68,9 @@ changes a container that the 9-container build leaves unused, two change
 nothing at the pins, and two are reached only with modem pauses far
 beyond the specified pace. The power figures rest on the workload's
 activity, simulated without cell delays, so glitch power is left out.
+The bench's runs take over 40 s together by the sign-off command's count
+when other jobs share the machine, and the design review lists the gaps
+in the bench that are known and not yet closed.
 SRAM figures rest on the kit's Liberty views.
 
 ## Using it
@@ -98,5 +105,5 @@ synthesis, layout, simulation and equivalence tools named in tools/
 - doc/design_review.rst: the review findings and the tests that cover them.
 - doc/integration.rst: notes for chip integration.
 - runs/runs.rst: the table of layout runs, with a record of each;
-  runs/signoff.csv holds run 6's main sign-off figures.
+  runs/signoff.csv holds run 8's main sign-off figures.
 - signoff/pending: what is not met yet, with its figure.
