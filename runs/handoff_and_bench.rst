@@ -104,5 +104,28 @@ workload's activity moved a little with the new steady-state window.
    DRC markers, LVS                 0, pass         0, pass
    ===============================  ==============  ==============
 
+The summary that ``make signoff`` wrote in run 8, with its long lines cut:
+
+.. code-block:: text
+
+   srm_chip sign-off of commit 3dc923d
+
+   signoff                  SIGNOFF OPEN srm_chip (not signed off): 27 passed; open: mutants, electrica
+   scan-sim                 PASS scan-sim: PASS, TRACE PASS 16 of 16 chains whole, lengths 471 to 474,
+   four-state               PASS four-state: PASS, FOUR-STATE PASS 1255 registers, outputs known from 1
+   four-state-netlist       PASS four-state: PASS, FOUR-STATE PASS 7565 registers, outputs known from 1
+   ir                       PASS PASS ir VSS 1.329 % (limit 2.00 %)
+   em                       PASS PASS em 0 items over 50.0 % of the LEF limit
+   trunks                   PASS PASS trunks 602 nets, 17399 items within 50.0 % of the LEF limit
+   clock-report             PASS PASS clock_report
+   utilization              PASS PASS check_floorplan
+   handoff                  PASS 7 of 7 views agree with the die of 68 signal ports
+   dft-test                 PASS four-state-netlist-test: PASS, four-state-netlist fails a flip-flop wi
+   power-test               PASS activity_foreign: fails as it must
+   clock-report-test        PASS clock_report fails the layout against a 1.0 ns insertion limit
+   check-floorplan-test     PASS check_floorplan fails the bad placement on each target
+   utilization-test         PASS check_floorplan fails the routed layout with a signal on TopMetal2
+   handoff-test             PASS check_handoff fails a LEF and a Liberty model that lack spi_miso
+
 Nothing in these runs was skipped. The 40 s aim for the bench is missed
 by the sign-off command's count whenever other jobs share the machine.
