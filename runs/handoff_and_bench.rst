@@ -128,4 +128,5 @@ The summary that ``make signoff`` wrote in run 8, with its long lines cut:
    handoff-test             PASS check_handoff fails a LEF and a Liberty model that lack spi_miso
 
 Nothing in these runs was skipped. The 40 s aim for the bench is missed
-by the sign-off command's count whenever other jobs share the machine.
+by the sign-off command's count, which runs the seven side by side: 45 s
+in run 8, and 40.5 s and 49 s in CI dry runs of 3494095 and 714c2b2.
