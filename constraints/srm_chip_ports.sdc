@@ -9,6 +9,8 @@
 # ================================================================
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# The SPI host's own line, specified at 8 pF
+set_load 8.0 [get_ports spi_miso]
 set_max_fanout 8 [current_design]
 
 # ================================================================

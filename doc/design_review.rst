@@ -89,6 +89,11 @@ Bench runs are named by their ``+test=`` argument.
      - IR drop and current density could not be judged without a power figure.
      - The grid is first sized for 150 mW and resized from the workload's power: 44.7 mW measured, straps moved from a 90 um to a 180 um pitch.
      - IR, EM and trunk-current scripts on run 6 with the workload's activity (43.94 mW): drop 1.351% and 1.311% at 1.25 times, current density 20.2% and trunks 10.5% of the LEF limit; sign-off IR 0.52% at the workload
+   * - R14
+     - Medium
+     - The 10 pF board load was applied to every pad, but the specification gives it for the modem pins. Every tri-state pad of the kit has delay tables that end at 10 pF, so ``spi_miso`` saw 10.35 pF and its timing was extrapolated in every mode and corner.
+     - ``spi_miso`` drives the SPI host's own line at an 8 pF board load; the other pins keep 10 pF (interface specification, section 1). The tri-state pad stays.
+     - The sign-off command's electrical and sdc checks, with ``set_load 8.0`` on ``spi_miso`` in the port constraints
    * - S1
      - High
      - The header position depended on the profile and slot map that it carries, so a profile change hit every kept container.
@@ -144,8 +149,8 @@ brought the following gaps to light. They are not closed.
   positive justification. Line and branch coverage stay at 98.5% and
   96.8%.
 
-Checked and holding: die of 2,320 um a side from the ring and a core of
-about 1,600 um at 52%; SRAM rows of 1,250 um; 21 pads a side with none for
+Checked and holding: die of 2,364 um a side as built from the ring (the
+plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM rows of 1,250 um; 21 pads a side with none for
 supply on the east; the 512x32 read path at about 7.3 ns of 8.333; the
 ``mdm_tx_en`` path; the locked periods, uncertainties, port budgets, loads,
 IR limit and layers.

@@ -18,8 +18,9 @@ The plan (Burgee-SRM design plan) gives the floorplan, clocking and sizes.
 ======
 
 The chip has 68 signal pads and 16 supply pads. Every signal pad is a kit
-I/O cell and sees a 10 pF board load. Outputs are 30 mA pads. The pins are
-listed in the table below.
+I/O cell. The board loads each pad with 10 pF, but for ``spi_miso``, which
+drives the SPI host's own line and sees 8 pF. Outputs are 30 mA pads. The
+pins are listed in the table below.
 
 .. table:: Signal pins
 

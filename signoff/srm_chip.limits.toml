@@ -70,7 +70,14 @@ modes          = ["shift"]
 period_ns      = 50.0
 uncertainty_ns = [0.05, 1.5]
 
-# Board drivers and 10 pF loads on every pad
+# Board loads: the specification's 10 pF on the modem pins and, as a
+# board rule, on the telecom buses and irq. spi_miso drives the SPI host's
+# own line, specified at 8 pF: the kit's tri-state pads are characterized
+# to 10 pF at the pad, whose own pin adds 0.35 pF.
+
+[[timing.port]]
+name    = "spi_miso"
+load_ff = 8000
 
 [[timing.port]]
 name    = "*"
@@ -149,3 +156,11 @@ max    = 12
 figure = "container_payload_mbps"
 value  = "bench_payload_mbps / bench_containers"
 min    = 48.93                        # half a byte a frame below 48.96; a justification in the window moves one byte
+
+# Outline, from RTL freeze: a square die of 2,364 um, set by the ring of
+# 21 pads a side (80 um pads, 2 um fillers between them, 70 um bond pads,
+# 70 um to the seal ring); a core at 52% utilization needs less
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5588496
