@@ -60,3 +60,16 @@ define sim_activity
 	[ "$$(sed -n 2p $(1)/window.status | cut -d' ' -f1)" = timeout ] \
 	  || { tail -5 $(1)/window.log; echo "FAIL activity: the simulator stopped before $(5) ns"; exit 1; }
 endef
+
+# ================================================================
+# Other benches
+# ================================================================
+# $(call sim_bench_run,FILE_LIST,TOP,LOG,PLUSARGS): one run, compiled and
+# run at once and cut off after SIM_RUN_SECONDS. Its exit status is
+# nonzero when the bench did not compile, stopped on an error or ran out
+# of time. The bench's verdict is in its log.
+SIM_RUN_SECONDS ?= 300
+
+define sim_bench_run
+timeout $(SIM_RUN_SECONDS) poppy sim -f $(1) --top $(2) --seed $(POPPY_SEED) $(4) > $(3) 2>&1
+endef
