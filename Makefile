@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tb/bench.mk
 include tools/sim.mk
+include tests/mbist_fault/mbist_fault.mk
 include scripts/dft/dft.mk
 include scripts/power/power.mk
 
@@ -24,6 +25,7 @@ help:
 	@echo "make place         layout through detailed placement"
 	@echo "make scan-sim      scan shift through every chain of the routed netlist"
 	@echo "make four-state    four-state reset simulation of the RTL"
+	@echo "make mbist-fault   MBIST over SPI with a stuck-at cell in one SRAM"
 	@echo "make power ir em trunks   power at the workload, IR drop, current density, clock trunks"
 	@echo "make handoff       GDS, LEF, netlist, SPEF and Liberty views of the die"
 	@echo "make signoff       the layout from scratch, the sign-off command and the own checks"
@@ -67,8 +69,8 @@ ci:
 SIGNOFF_OUT     := build/signoff/srm_chip
 SIGNOFF_RECORD  ?=
 SIGNOFF_SUMMARY := build/signoff/summary.rpt
-OWN_CHECKS      := scan-sim four-state four-state-netlist ir em trunks clock-report utilization handoff
-OWN_TESTS       := dft-test power-test clock-report-test check-floorplan-test utilization-test handoff-test
+OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff
+OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test
 
 signoff: final picture-final
 	@mkdir -p build/signoff/own
