@@ -62,3 +62,37 @@ profile at F = 6,250 words and the full container count. Software then:
 3. Enables the interrupts it needs in IRQ_ENABLE.
 
 The counters saturate at 0xFFFFFFFF and are read with read-and-clear.
+
+4 Memory test
+=============
+
+MBIST marks each SRAM that read a wrong value with its FAIL bit in the
+MBIST register, in the SRAM order given in section 11 of the interface
+specification. ``make mbist-fault`` shows that a faulty SRAM sets its own
+bit and no other. It runs the RTL of ``srm_chip`` with the kit's two SRAM
+macro models replaced by models that keep the kit's functional SRAM core
+and can carry one stuck-at cell, selected by name for one SRAM of the ten.
+The stuck cell takes its stuck value on every write. Each run works
+through the SPI pins alone: it sets DP_RESET, writes START, polls the
+MBIST register until START reads 0, and then requires DONE, no REFUSED and
+exactly the expected FAIL bit. ``make mbist-fault-test`` runs the same
+cases with every SRAM sound and passes only if each of them fails on the
+missing FAIL bit.
+
+The cases and the FAIL field (register bits 25 to 16) that they read are
+listed below. Each run simulates 63 us, in about one second.
+
+.. table:: Stuck-at cases
+
+   ================  ======  ========  =======  ========  ========  ==========  =============
+   SRAM              Size    FAIL bit  Address  Data bit  Stuck at  FAIL field  Without fault
+   ================  ======  ========  =======  ========  ========  ==========  =============
+   u_rx_ram1         512x32  4         300      17        0         0x010       0x000
+   u_rx_ram1         512x32  4         300      17        1         0x010       0x000
+   u_add_count_ram   256x32  8         200      5         0         0x100       0x000
+   u_add_count_ram   256x32  8         200      5         1         0x100       0x000
+   ================  ======  ========  =======  ========  ========  ==========  =============
+
+Only single stuck-at cells in the RTL are covered. Coupling, transition
+and address decoder faults, and faults in the gate netlist, are not
+simulated.
