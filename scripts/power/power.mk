@@ -86,7 +86,7 @@ $(ACTIVITY_DIR)/window: $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES)
 	@echo "activity: workload run, log in $(ACTIVITY_DIR)/workload.log"
 	@$(call sim_workload,$(ACTIVITY_DIR),$(POWER_THREADS))
 	@log=$(ACTIVITY_DIR)/workload.log; \
-	[ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	[ "$$(grep -v -E '^(- |[[:alnum:]_]+: warning: )' $$log | tail -1)" = "BENCH PASS" ] \
 	  || { grep -E '^(ERROR|BENCH)' $$log | head -10; echo "FAIL activity: the workload run did not pass"; exit 1; }; \
 	from=$$(awk '$$1 == "FIGURE" && $$2 == "steady_from_ns" {print $$3}' $$log); \
 	to=$$(awk '$$1 == "FIGURE" && $$2 == "steady_to_ns" {print $$3}' $$log); \
