@@ -20,14 +20,14 @@ sim-poppy-one: $(POPPY_LIST)
 	  +test=$(TEST) $(BENCH_ARGS_$(TEST)) $(ARGS) +period_ns=$(BENCH_PERIOD) \
 	  > $(POPPY_BUILD)/$(TEST).log 2>&1; \
 	grep -E '^(ERROR|FIGURE|BENCH)' $(POPPY_BUILD)/$(TEST).log | head -40; \
-	[ "$$(grep -v '^- ' $(POPPY_BUILD)/$(TEST).log | tail -1)" = "BENCH PASS" ]
+	[ "$$(grep -v -E '^(- |poppy: warning: )' $(POPPY_BUILD)/$(TEST).log | tail -1)" = "BENCH PASS" ]
 
 sim-poppy: $(POPPY_LIST)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-poppy-one TEST=$$run > /dev/null 2>&1 \
 	    || failed=$$((failed + 1)); \
-	  printf '%-10s %s\n' $$run "$$(grep -v '^- ' $(POPPY_BUILD)/$$run.log | tail -1)"; \
+	  printf '%-10s %s\n' $$run "$$(grep -v -E '^(- |poppy: warning: )' $(POPPY_BUILD)/$$run.log | tail -1)"; \
 	done; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
