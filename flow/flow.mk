@@ -236,12 +236,17 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_2_sealed.gds $(FILL_GDS) $(FLOW_DIR)/chip_f
 # ================================================================
 # Hand-off views
 # ================================================================
-# The die's GDS, LEF abstract, netlist and SPEF, and a Liberty timing
-# model of the functional mode at each corner, each corner in a session
-# of its own. The kit gives one set of extraction rules, so one SPEF.
+# The die's GDS, LEF abstract, netlist, a SPEF for each RC corner, a
+# Liberty timing model of the functional mode at each corner, each corner
+# in a session of its own. The kit gives one set of extraction rules, at
+# nominal, so the maximum and minimum SPEFs scale its capacitance by the
+# factors of sign-off's RC corners.
 HANDOFF_DIR   := $(ROOT)/build/handoff
 HANDOFF_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .spef)
+HANDOFF_SPEFS := $(foreach c,max nom min,$(HANDOFF_DIR)/$(TOP)_$(c).spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v) $(HANDOFF_SPEFS)
+
+HANDOFF_RC_CORNERS := max 1.12 Maximum nom 1.0 Nominal min 0.88 Minimum
 
 HANDOFF_LIBS_slow := $(SLOW_LIBS)
 HANDOFF_LIBS_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -251,6 +256,11 @@ HANDOFF_LIBS_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                      $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                      $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 HANDOFF_MODELS    := $(foreach c,slow typ fast,$(HANDOFF_DIR)/$(TOP)_$(c).lib)
+
+# Slow cells with maximum wires, fast with minimum, as sign-off pairs them
+HANDOFF_RC_slow := max
+HANDOFF_RC_typ  := nom
+HANDOFF_RC_fast := min
 
 HANDOFF_INPUTS = HANDOFF_LEFS="$(LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -265,11 +275,12 @@ $(HANDOFF_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds
 $(HANDOFF_VIEWS) &: $(RESULTS)/6_final.odb $(FLOW_DIR)/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_INPUTS) HANDOFF_STEP=extract HANDOFF_RULES=$(HANDOFF_RULES) \
+	HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_PORTS_SPEF=$(RESULTS)/6_final.ports.spef \
 	$(call view_script,$(FLOW_DIR)/handoff.tcl,$(HANDOFF_DIR)/extract.log)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_VIEWS) $(FLOW_DIR)/handoff.tcl
 	$(HANDOFF_INPUTS) HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
-	HANDOFF_SDC=$(ROOT)/constraints/srm_chip_func.sdc HANDOFF_PORTS_SPEF=$(RESULTS)/6_final.ports.spef \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$*).spef HANDOFF_SDC=$(ROOT)/constraints/srm_chip_func.sdc \
 	$(call view_script,$(FLOW_DIR)/handoff.tcl,$(HANDOFF_DIR)/model_$*.log)
 
 # Every view names the die and each of its ports
@@ -279,16 +290,25 @@ handoff-check: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_MODELS)
 	$(HANDOFF_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds $(addprefix --view ,$(HANDOFF_VIEWS) $(HANDOFF_MODELS)) \
 	    >$(HANDOFF_DIR)/check.rpt; status=$$?; cat $(HANDOFF_DIR)/check.rpt; exit $$status
 
-# A LEF abstract and a timing model that each lack one port must fail
+# A LEF abstract, a SPEF and a timing model that each lack one port must
+# fail, and so must a SPEF without that port's net
 handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_typ.lib
 	mkdir -p $(REPORTS)
 	sed '/^  PIN spi_miso$$/,/^  END spi_miso$$/d' $(HANDOFF_DIR)/$(TOP).lef >$(REPORTS)/handoff_bad.lef
 	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lef >$(REPORTS)/handoff_bad_lef.rpt
 	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_lef.rpt
+	awk '/^\*PORTS/ { ports = 1 } /^\*D_NET/ { ports = 0 } ports && $$1 == "spi_miso" { next } 1' \
+	    $(HANDOFF_DIR)/$(TOP)_max.spef >$(REPORTS)/handoff_bad.spef
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.spef >$(REPORTS)/handoff_bad_spef.rpt
+	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_spef.rpt
+	awk '/^\*D_NET spi_miso / { skip = 1 } !skip; skip && /^\*END/ { skip = 0 }' \
+	    $(HANDOFF_DIR)/$(TOP)_min.spef >$(REPORTS)/handoff_unannotated.spef
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_unannotated.spef >$(REPORTS)/handoff_unannotated.rpt
+	grep -q '^FAIL .*spi_miso has no \*D_NET' $(REPORTS)/handoff_unannotated.rpt
 	sed 's/pin *( *"\?spi_miso"\? *)/pin (spi_mosi_copy)/' $(HANDOFF_DIR)/$(TOP)_typ.lib >$(REPORTS)/handoff_bad.lib
 	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lib >$(REPORTS)/handoff_bad_lib.rpt
 	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_lib.rpt
-	@echo "check_handoff fails a LEF and a Liberty model that lack spi_miso"
+	@echo "check_handoff fails a LEF, a SPEF and a Liberty model that lack spi_miso, and a SPEF without its net"
 
 # ================================================================
 # Checks

@@ -2,10 +2,10 @@
 # handoff.tcl  Abstract, parasitics and timing models of the die
 # ----------------------------------------------------------------
 # HANDOFF_STEP extract reads the final DEF and writes the LEF abstract,
-# the netlist and the SPEF. HANDOFF_STEP model reads them back with one
-# corner's Liberty and writes that corner's timing model. A session holds
-# one corner, because with several loaded the fast model takes the slow
-# corner's delays.
+# the netlist and a SPEF for each RC corner. HANDOFF_STEP model reads the
+# DEF again with one corner's Liberty and SPEF and writes that
+# corner's timing model. A session holds one corner, because with several
+# loaded the fast model takes the slow corner's delays.
 
 foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
@@ -29,20 +29,47 @@ if {$::env(HANDOFF_STEP) eq "extract"} {
 
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-    write_spef [file join $out_dir $top.spef]
+
+    # The kit has one rule set, at nominal. The maximum and minimum corners
+    # scale ground and coupling capacitance by the factors of sign-off's own
+    # RC corners and keep nominal resistance. adjust_rc takes each factor
+    # against the extracted values, not against the last adjustment.
+    set rules [file tail $::env(HANDOFF_RULES)]
+    foreach {corner factor title} $::env(HANDOFF_RC_CORNERS) {
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+        set spef [file join $out_dir ${top}_$corner.spef]
+        write_spef $spef.raw
+
+        set raw [open $spef.raw]
+        set out [open $spef w]
+        while {[gets $raw line] >= 0} {
+            puts $out $line
+            if {[string match {\*L_UNIT *} $line]} break
+        }
+        puts $out "// $title RC corner of $top, from [file tail $::env(HANDOFF_DEF)]"
+        puts $out "// extracted with $rules, the kit's only rule set, which is nominal."
+        puts $out "// Ground and coupling capacitance times $factor of nominal, resistance nominal."
+        fcopy $raw $out
+        close $raw
+
+        # The pad and its bond pad abut, so no wire joins a port to its
+        # pad and the extraction writes no net for it. These nets are
+        # taken from the layout flow's own file, with the pins joined.
+        set board [open $::env(HANDOFF_PORTS_SPEF)]
+        set nets [read $board]
+        close $board
+        puts $out "\n// Board-side nets, pins joined directly"
+        puts -nonewline $out [string range $nets [string first "*D_NET" $nets] end]
+        close $out
+        file delete $spef.raw
+    }
     exit
 }
 
 # ================================================================
 # Timing model of one corner
 # ================================================================
-read_spef [file join $out_dir $top.spef]
-
-# The pad and its bond pad abut, so no wire joins a port to its pad. The
-# pins' own metal still extracts as 1.6 to 1.9 pF on each of these nets,
-# which the board load already covers, so they are read again with the
-# pins joined directly, as in the final timing of the layout flow.
-read_spef $::env(HANDOFF_PORTS_SPEF)
+read_spef $::env(HANDOFF_SPEF)
 
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

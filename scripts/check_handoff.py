@@ -95,7 +95,13 @@ def spef_view(path, top):
         if name.startswith("*") and name[1:] in names:
             name = names[name[1:]]
         ports[name.replace("\\", "")] = {"I": "input", "O": "output", "B": "inout"}.get(direction, "?")
-    return None, ports
+    annotated = set()
+    for net in re.findall(r"^\*D_NET (\S+) ", text, re.M):
+        if net.startswith("*") and net[1:] in names:
+            net = names[net[1:]]
+        annotated.add(net.replace("\\", ""))
+    faults = [f"port {port} has no *D_NET" for port in sorted(set(ports) - annotated)]
+    return None, ports, faults
 
 
 def liberty_view(path, top):
@@ -174,9 +180,10 @@ def main():
         try:
             if suffix is None:
                 raise ValueError("unknown kind of view")
-            size, view_ports = VIEWS[suffix](path, args.top)
+            size, view_ports, *own_faults = VIEWS[suffix](path, args.top)
             tolerance = 2 * args.seal if suffix == ".gds" else 0.001
             faults = compare(die, ports, supplies, size, view_ports, tolerance)
+            faults += [fault for found in own_faults for fault in found]
         except (OSError, ValueError, AttributeError) as error:
             faults = [f"not read: {error}"]
         if faults:
