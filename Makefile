@@ -67,8 +67,8 @@ ci:
 SIGNOFF_OUT     := build/signoff/srm_chip
 SIGNOFF_RECORD  ?=
 SIGNOFF_SUMMARY := build/signoff/summary.rpt
-OWN_CHECKS      := scan-sim four-state four-state-netlist ir em trunks clock-report utilization handoff
-OWN_TESTS       := dft-test power-test clock-report-test check-floorplan-test utilization-test handoff-test
+OWN_CHECKS      := scan-sim four-state four-state-netlist ir em trunks clock-report utilization handoff pinout-check
+OWN_TESTS       := dft-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
 signoff: final picture-final
 	@mkdir -p build/signoff/own

@@ -238,9 +238,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_2_sealed.gds $(FILL_GDS) $(FLOW_DIR)/chip_f
 # ================================================================
 # The die's GDS, LEF abstract, netlist, a SPEF for each RC corner, a
 # Liberty timing model of the functional mode at each corner, each corner
-# in a session of its own. The kit gives one set of extraction rules, at
-# nominal, so the maximum and minimum SPEFs scale its capacitance by the
-# factors of sign-off's RC corners.
+# in a session of its own, and the pad table. The kit gives one set of
+# extraction rules, at nominal, so the maximum and minimum SPEFs scale
+# its capacitance by the factors of sign-off's RC corners.
 HANDOFF_DIR   := $(ROOT)/build/handoff
 HANDOFF_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 HANDOFF_SPEFS := $(foreach c,max nom min,$(HANDOFF_DIR)/$(TOP)_$(c).spef)
@@ -264,9 +264,9 @@ HANDOFF_RC_fast := min
 
 HANDOFF_INPUTS = HANDOFF_LEFS="$(LEFS)" HANDOFF_DEF=$(RESULTS)/6_final.def HANDOFF_DIR=$(HANDOFF_DIR)
 
-.PHONY: handoff handoff-check handoff-test
+.PHONY: handoff handoff-check handoff-test pinout pinout-doc pinout-check pinout-test
 
-handoff: handoff-check
+handoff: handoff-check pinout-check
 
 $(HANDOFF_DIR)/$(TOP).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -309,6 +309,40 @@ handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_typ.lib
 	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lib >$(REPORTS)/handoff_bad_lib.rpt
 	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_lib.rpt
 	@echo "check_handoff fails a LEF, a SPEF and a Liberty model that lack spi_miso, and a SPEF without its net"
+
+# Pad table, numbered clockwise from the west end of the north side. The
+# committed copy in doc/ is the one that the integration notes include.
+PINOUT_TABLE := $(HANDOFF_DIR)/$(TOP)_pinout.rst
+PINOUT_COPY  := $(ROOT)/doc/$(TOP)_pinout.rst
+PINOUT_CHECK  = python3 $(ROOT)/scripts/check_pinout.py --plan $(ROOT)/doc/plan.rst \
+                --floorplan $(ROOT)/scripts/check_floorplan.tcl
+
+pinout: $(PINOUT_TABLE)
+
+$(PINOUT_TABLE): $(RESULTS)/6_final.odb $(FLOW_DIR)/pinout.tcl
+	mkdir -p $(@D)
+	PINOUT_LEFS="$(LEFS)" PINOUT_DEF=$(RESULTS)/6_final.def PINOUT_FILE=$@ \
+	PINOUT_COMMIT=$$(git -C $(ROOT) rev-parse --short HEAD) \
+	$(call view_script,$(FLOW_DIR)/pinout.tcl,$(HANDOFF_DIR)/pinout.log)
+
+pinout-doc: $(PINOUT_TABLE)
+	cp $< $(PINOUT_COPY)
+
+# The table against the plan's pad ring and the floorplan check's pin
+# plan, and the committed copy against the table
+pinout-check: $(PINOUT_TABLE)
+	$(PINOUT_CHECK) --table $< --copy $(PINOUT_COPY) >$(HANDOFF_DIR)/pinout_check.rpt; \
+	status=$$?; cat $(HANDOFF_DIR)/pinout_check.rpt; exit $$status
+
+# The check must fail a table with two neighbouring pads swapped
+pinout-test: $(PINOUT_TABLE)
+	mkdir -p $(REPORTS)
+	awk '$$2 == "add_data[7]" { sub(/add_data\[7\]/, "add_data[6]"); print; next } \
+	     $$2 == "add_data[6]" { sub(/add_data\[6\]/, "add_data[7]") } 1' $< >$(REPORTS)/pinout_swapped.rst
+	! cmp -s $< $(REPORTS)/pinout_swapped.rst
+	! $(PINOUT_CHECK) --table $(REPORTS)/pinout_swapped.rst >$(REPORTS)/pinout_swapped.rpt
+	grep '^FAIL north order' $(REPORTS)/pinout_swapped.rpt
+	@echo "check_pinout fails a table with add_data[7] and add_data[6] swapped"
 
 # ================================================================
 # Checks
