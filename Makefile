@@ -25,7 +25,7 @@ help:
 	@echo "make scan-sim      scan shift through every chain of the routed netlist"
 	@echo "make four-state    four-state reset simulation of the RTL"
 	@echo "make power ir em trunks   power at the workload, IR drop, current density, clock trunks"
-	@echo "make handoff       GDS, LEF, netlist, SPEF and Liberty views of the die"
+	@echo "make handoff       GDS, LEF, netlist, SPEF, Liberty, pinout and power views of the die"
 	@echo "make signoff       the layout from scratch, the sign-off command and the own checks"
 	@echo "make ci            the checks that every landing runs"
 

@@ -491,5 +491,15 @@ foreach row $source_rows {
     lassign $row net pad side x y
     puts $figures "source $net $pad $side [format %.1f $x] [format %.1f $y]"
 }
+foreach net $core_nets {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "RING"} continue
+            puts $figures [format "ring %s %s %.3f %.3f %.3f %.3f" $net [[$box getTechLayer] getName] \
+                [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+}
 close $figures
 puts "grid: [format %.2f [expr {$core_power * 1000.0}]] mW core power, loaded at $load_factor times"

@@ -7,7 +7,7 @@
 source [file join [file dirname [info script]] figures.tcl]
 
 set ir_limit_pct 2.0
-set listed       5
+set listed       10
 set case [apply_case]
 
 set grid_dir $::env(POWER_GRID_DIR)
@@ -49,9 +49,21 @@ foreach net {VDD VSS} {
     if {$status eq "FAIL"} {
         incr failures
     }
-    dict set results $net [list $status $worst $pct [expr {$sum / [llength $pins]}] [llength $pins] \
-        [lrange $pins 0 [expr {$listed - 1}]]]
+
+    # Worst pin of each instance. Fill and tap cells draw nothing and are
+    # left out of the list.
+    set instances {}
+    set seen [dict create]
+    foreach pin $pins {
+        set inst [lindex $pin 1]
+        if {[dict exists $seen $inst] || [regexp {^(FILLER|TAP|PHY)_} $inst]} continue
+        dict set seen $inst 1
+        lappend instances $pin
+        if {[llength $instances] == $listed} break
+    }
+    dict set results $net [list $status $worst $pct [expr {$sum / [llength $pins]}] [llength $pins] $instances]
 }
+set worst_pct [tcl::mathfunc::max {*}[lmap {net result} $results {lindex $result 2}]]
 
 # ================================================================
 # Report
@@ -64,6 +76,11 @@ puts $report [format "%-20s %s" grid [dict get $figures grid]]
 puts $report [format "%-20s %s" activity [dict get $figures activity]]
 puts $report [format "%-20s %.2f mW (peak %.2f mW), pads left out" load [dict get $figures load_mw] [dict get $figures core_mw]]
 puts $report [format "%-20s %.2f V, technology LEF resistances" supply $supply]
+set lines [peak_lines $figures]
+puts $report [format "%-20s %s" peak [lindex $lines 0]]
+foreach line [lrange $lines 1 end] {
+    puts $report [format "%-20s %s" "" $line]
+}
 if {$case ne ""} {
     puts $report [format "%-20s %s" case $case]
 }
@@ -85,14 +102,25 @@ dict for {net result} $results {
 }
 dict for {net result} $results {
     puts $report ""
-    puts $report "Highest drop on $net:"
+    puts $report "Instances with the highest drop on $net, at their worst pin:"
     puts $report ""
+    puts $report [format "  %8s %7s %9s %9s  %s" drop_mv drop_% x_um y_um instance/pin]
     foreach pin [lindex $result 5] {
         lassign $pin drop inst term x y
-        puts $report [format "  %8.2f mV  %9.1f %9.1f  %s/%s" [expr {$drop * 1000.0}] $x $y $inst $term]
+        puts $report [format "  %8.2f %7.3f %9.1f %9.1f  %s/%s" [expr {$drop * 1000.0}] \
+            [expr {100.0 * $drop / $supply}] $x $y $inst $term]
     }
 }
 puts $report ""
+if {$worst_pct > 0.0} {
+    set growth [expr {$ir_limit_pct / $worst_pct}]
+    puts $report "Glitch power is left out, because the activity comes from a simulation without"
+    puts $report [format "delays. Static drop follows the load, so the worst rail reaches the limit at %.2f" $growth]
+    puts $report [format "times the analysed load (%.0f mW), which leaves %.0f mW for glitches that spread" \
+        [expr {$growth * [dict get $figures load_mw]}] [expr {($growth - 1.0) * [dict get $figures load_mw]}]]
+    puts $report "as the rest of the load does."
+    puts $report ""
+}
 dict for {net result} $results {
     lassign $result status worst pct
     puts $report [format "%s ir %s %.3f %% (limit %.2f %%)" $status $net $pct $ir_limit_pct]

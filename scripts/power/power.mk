@@ -16,7 +16,7 @@ include $(POWER_ROOT)/tb/bench.mk
 include $(POWER_ROOT)/tools/sim.mk
 endif
 
-.PHONY: power ir em trunks power-activity power-test ir-test em-test trunks-test power-activity-test
+.PHONY: power ir em trunks handoff-power power-activity power-test ir-test em-test trunks-test power-activity-test
 .DELETE_ON_ERROR:
 
 # ================================================================
@@ -52,19 +52,21 @@ POWER_PDN_POST_TCL ?=
 POWER_DEPS := $(POWER_LAYOUT) $(POWER_PDN_TCL) $(POWER_PDN_POST_TCL) $(POWER_SPEF) $(wildcard $(POWER_SCRIPTS)/*.tcl) \
               $(wildcard $(POWER_ROOT)/constraints/*.sdc) $(if $(filter workload,$(POWER_ACTIVITY)),$(POWER_SAIF))
 
-# $(call power_run,SCRIPT,LOG): one openroad script, its log kept
+# $(call power_run,SCRIPT,LOG): one openroad script, its log kept. The
+# reports state the peak from the workload run's own figures.
 define power_run
+	POWER_WORKLOAD_LOG=$(ACTIVITY_DIR)/workload.log \
 	QT_QPA_PLATFORM=offscreen $(POWER_OPENROAD) -no_init -no_splash -threads $(POWER_THREADS) \
 	  -exit $(1) >$(2) 2>&1
 endef
 
-# $(call power_judge,SCRIPT,LOG,REPORT,ENV): a check whose report is
-# shown whether it passes or not
+# $(call power_judge,SCRIPT,LOG,REPORT,ENV,HANDOFF): a check whose report
+# is shown whether it passes or not, and copied to HANDOFF either way
 define power_judge
-	@mkdir -p $(POWER_DIR)
-	@rm -f $(3)
+	@mkdir -p $(POWER_DIR) $(dir $(5))
+	@rm -f $(3) $(5)
 	@status=0; $(4) $(call power_run,$(1),$(2)) || status=$$?; \
-	if [ -s $(3) ]; then cat $(3); else tail -20 $(2); fi; \
+	if [ -s $(3) ]; then cat $(3); cp $(3) $(5); else tail -20 $(2); fi; \
 	exit $$status
 endef
 
@@ -133,20 +135,31 @@ $(GRID_DIR)/grid.figures: $(POWER_DEPS) $(POWER_DIR)/power.rpt
 	  $(call power_run,$(POWER_SCRIPTS)/grid.tcl,$(POWER_DIR)/grid.log) \
 	  || { tail -20 $(POWER_DIR)/grid.log; exit 1; }
 
+# The reports of ir, em and trunks are also hand-off views
+POWER_HANDOFF := $(POWER_ROOT)/build/handoff/$(TOP)
+
 ir: $(GRID_DIR)/grid.figures
 	$(call power_judge,$(POWER_SCRIPTS)/ir.tcl,$(POWER_DIR)/ir.log,$(POWER_DIR)/ir.rpt,\
-	  POWER_GRID_DIR=$(GRID_DIR) POWER_IR_REPORT=$(POWER_DIR)/ir.rpt POWER_CASE=)
+	  POWER_GRID_DIR=$(GRID_DIR) POWER_IR_REPORT=$(POWER_DIR)/ir.rpt POWER_CASE=,$(POWER_HANDOFF)_ir.rpt)
 
 em: $(GRID_DIR)/grid.figures
 	$(call power_judge,$(POWER_SCRIPTS)/em.tcl,$(POWER_DIR)/em.log,$(POWER_DIR)/em.rpt,\
-	  POWER_GRID_DIR=$(GRID_DIR) POWER_EM_REPORT=$(POWER_DIR)/em.rpt POWER_CASE=)
+	  POWER_GRID_DIR=$(GRID_DIR) POWER_EM_REPORT=$(POWER_DIR)/em.rpt POWER_CASE=,$(POWER_HANDOFF)_em.rpt)
 
 # ================================================================
 # Clock trunks
 # ================================================================
 trunks:
 	$(call power_judge,$(POWER_SCRIPTS)/trunks.tcl,$(POWER_DIR)/trunks.log,$(POWER_DIR)/trunks.rpt,\
-	  $(POWER_ENV) POWER_TRUNK_REPORT=$(POWER_DIR)/trunks.rpt POWER_CASE=)
+	  $(POWER_ENV) POWER_TRUNK_REPORT=$(POWER_DIR)/trunks.rpt POWER_CASE=,$(POWER_HANDOFF)_trunks.rpt)
+
+# ================================================================
+# Hand-off
+# ================================================================
+# make handoff writes the power reports beside the other views
+handoff-power: ir em trunks
+
+handoff: handoff-power
 
 # ================================================================
 # Failing cases

@@ -14,9 +14,12 @@ set tree_cells     {^sg13g2_(buf|inv|slgcp|lgcp)_}
 set listed         12
 
 # Mean current follows the supply, so it is taken at the highest one
-# the chip sees (1.32 V, the fast corner's), with every clock edge.
+# the chip sees (1.32 V, the fast corner's), with every clock edge. It is
+# then raised by the supply grid's load factor, although a clock's
+# current does not follow the workload.
 set trunk_volts    1.32
 set edges_per_cycle 2.0
+set load_factor    1.25
 
 source [file join $script_dir figures.tcl]
 set case [apply_case]
@@ -379,7 +382,7 @@ foreach name [lsort [dict keys $trunks]] {
             incr loop_edges
             set charge [expr {max([dict get $beyond $a], [dict get $beyond $b]) + $pf * $scale}]
         }
-        set ma [expr {$edges_per_cycle * $charge * 1e-12 * $trunk_volts * $frequency * 1000.0}]
+        set ma [expr {$load_factor * $edges_per_cycle * $charge * 1e-12 * $trunk_volts * $frequency * 1000.0}]
         if {$kind eq "wire"} {
             set width_um [expr {$size / double($dbu)}]
             set limit [expr {$limit_fraction * [dict get $dc_limit $layer] * $width_um}]
@@ -411,6 +414,31 @@ foreach row $rows {
 }
 
 # ================================================================
+# Each trunk net
+# ================================================================
+# Its current is that of the item nearest the driver, the highest on the
+# net; its width is that of its widest segment that is not a taper.
+set nets [dict create]
+foreach row $rows {
+    lassign $row ratio name clock kind layer taper size ma
+    if {![dict exists $nets $name]} {
+        dict set nets $name [list $clock 0.0 0.0 "" 0.0]
+    }
+    lassign [dict get $nets $name] -> net_ma net_ratio worst_layer width
+    if {$ma > $net_ma} {
+        set net_ma $ma
+    }
+    if {$ratio > $net_ratio} {
+        set net_ratio $ratio
+        set worst_layer $layer
+    }
+    if {$kind eq "wire" && !$taper} {
+        set width [expr {max($width, $size)}]
+    }
+    dict set nets $name [list $clock $net_ma $net_ratio $worst_layer $width]
+}
+
+# ================================================================
 # Report
 # ================================================================
 set rows [lsort -real -decreasing -index 0 $rows]
@@ -433,7 +461,11 @@ puts $report "srm_chip clock trunk width and mean current"
 puts $report ""
 puts $report [format "%-20s %s" layout "[file tail $power_def] ($layout_stage)"]
 puts $report [format "%-20s %s" capacitance "LEF per um, scaled to $parasitics; Liberty pin capacitance"]
-puts $report [format "%-20s %.0f edges a cycle at %.2f V" current $edges_per_cycle $trunk_volts]
+puts $report [format "%-20s %.0f edges a cycle at %.2f V, every clock gate open, times %.2f" current \
+    $edges_per_cycle $trunk_volts $load_factor]
+puts $report [format "%-20s %s" peak "clock nets switch at every edge in any workload, so the figures do not"]
+puts $report [format "%-20s %s" "" "follow the peak. The factor of $load_factor is the supply grid's, kept as margin."]
+puts $report [format "%-20s %s" glitches "none on a clock net"]
 puts $report [format "%-20s %.0f %% of the technology LEF's DCCURRENTDENSITY" limit $fraction_pct]
 if {$case ne ""} {
     puts $report [format "%-20s %s" case $case]
@@ -462,6 +494,22 @@ foreach row [lrange $rows 0 [expr {$listed - 1}]] {
     }
     puts $report [format "  %8.1f  %-10s %-5s %-9s %8s %10.4f  %-20s %s" [expr {$ratio * $fraction_pct}] $clock $kind \
         $layer $size $ma $name $place]
+}
+puts $report ""
+puts $report "Every trunk net, by clock and current. The current is the mean absolute current at the"
+puts $report "driver, the width that of the net's widest segment, and the share that of its worst item."
+puts $report ""
+puts $report [format "  %-10s %-28s %10s %9s %9s  %s" clock net current_ma width_um of_lef_% worst_layer]
+foreach {name values} [lsort -stride 2 -index {1 1} -real -decreasing $nets] {
+    lappend by_clock_rows([lindex $values 0]) $name $values
+}
+foreach clock [dict keys $periods] {
+    if {![info exists by_clock_rows($clock)]} continue
+    foreach {name values} $by_clock_rows($clock) {
+        lassign $values -> net_ma net_ratio worst_layer width
+        puts $report [format "  %-10s %-28s %10.4f %9.3f %9.1f  %s" $clock $name $net_ma $width \
+            [expr {$net_ratio * $fraction_pct}] $worst_layer]
+    }
 }
 if {[llength $narrow]} {
     puts $report ""
