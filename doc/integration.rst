@@ -10,50 +10,108 @@ Burgee-SRM integration notes
 =============
 
 ``srm_chip`` is a complete die with its pad ring, seal ring and fill.
-``make handoff`` builds the views listed below from the routed layout and
-checks that each names the die and every one of its 68 signal ports, with
-the die's size where the view has one. None of them is committed.
+``make handoff`` builds the views listed below from the routed layout into
+build/handoff and checks that each names the die and every one of its 68
+signal ports, with the die's size where the view has one. None of them is
+committed, except the copy of the pad table that section 2 includes.
 
 .. table:: Hand-off views
 
-   ============  =================================================  =====================================
-   View          File                                               Made by
-   ============  =================================================  =====================================
-   GDS           build/handoff/srm_chip.gds                         Layout flow, fill, seal ring
-   LEF           build/handoff/srm_chip.lef                         Abstract of the routed die
-   Netlist       build/handoff/srm_chip.v                           Routed layout
-   SPEF          build/handoff/srm_chip.spef                        Extraction with the kit's rules
-   Liberty       build/handoff/srm_chip_{slow,typ,fast}.lib         Functional mode, one corner a session
-   SDC           constraints/srm_chip_func.sdc, shift and mbist     Committed
-   ============  =================================================  =====================================
+   ================  ==============================================  ==============================================
+   View              File                                            Made by
+   ================  ==============================================  ==============================================
+   GDS               srm_chip.gds                                    Layout flow, then the kit's seal ring and fill
+   LEF               srm_chip.lef                                    Abstract of the routed die
+   Netlist           srm_chip.v                                      Routed layout
+   SPEF, maximum     srm_chip_max.spef                               Nominal extraction, capacitance times 1.12
+   SPEF, nominal     srm_chip_nom.spef                               Extraction with the kit's rules
+   SPEF, minimum     srm_chip_min.spef                               Nominal extraction, capacitance times 0.88
+   Liberty           srm_chip_slow.lib, _typ.lib, _fast.lib          Functional mode, one corner a session
+   SDC               constraints/srm_chip_func.sdc, _shift, _mbist   Committed, one file a mode
+   Pad table         srm_chip_pinout.rst                             flow/pinout.tcl on the routed layout
+   IR drop           srm_chip_ir.rpt                                 scripts/power/ir.tcl
+   Current density   srm_chip_em.rpt                                 scripts/power/em.tcl
+   Clock trunks      srm_chip_trunks.rpt                             scripts/power/trunks.tcl
+   ================  ==============================================  ==============================================
 
-The kit gives one set of extraction rules, so there is one SPEF, at
-nominal wire parasitics. Each timing model is written in a session that
-holds only its own corner's libraries, with the clocks propagated through
-the built trees. In the models the nets from a port to its pad carry no
-wire, because the pad and its bond pad abut and the board load covers the
-pins' own metal.
+The kit gives one set of extraction rules (the flow's IHP_rcx_patterns.rules),
+which is nominal. The maximum and minimum SPEFs are therefore the nominal
+extraction with every ground and coupling capacitance scaled by 1.12 and
+0.88, the factors of the sign-off RC corners, and with nominal resistance.
+Each file says so in its header. No wire joins a port to its pad, because
+the pad and its bond pad abut, so each SPEF carries those 68 nets with their
+pins joined directly.
 
-2 Board
+Each timing model is written in a session that holds only its own corner's
+libraries and SPEF, with the clocks propagated through the built trees:
+slow cells with the maximum SPEF, typical with the nominal and fast with the
+minimum, as sign-off pairs them. The models are tables over the load, so
+they hold whatever board load is applied.
+
+2 Pinout
+========
+
+The die is square with 84 pads, 21 a side. Pads are numbered
+clockwise in the top view, from pad 1 at the west end of the north side.
+Coordinates are bond pad centres, with the origin at the lower left corner
+of the die. ``make pinout`` writes the table from the routed layout and
+``make pinout-doc`` copies it here. ``make pinout-check`` holds it to the
+pad ring in section 7.2 of the design plan and to the pin plan of the
+floorplan check, and fails when the committed copy differs from the
+layout's table.
+
+.. include:: srm_chip_pinout.rst
+
+3 Board
 =======
 
-Every signal pad drives or sees a 10 pF board load. The modem is
-system-synchronous on ``mdm_clk`` with 13.0 ns of input and output delay
-each way (2 ns minimum input delay). The telecom add bus has 5.1 ns of input
-delay against ``add_clk`` and the drop bus 5.8 ns of output delay against
-``drop_clk``. The three clocks may come from unrelated sources. SPI runs at
-10 MHz at most and is sampled inside, so it needs no timing relation.
+Every signal pad drives or sees a 10 pF board load, except ``spi_miso``,
+which drives the SPI host's own line of 8 pF. With its own pin of 0.35 pF,
+``spi_miso`` stays within the delay tables of the kit's 30 mA tri-state pad,
+which end at 10 pF. The input timing assumes the drive of the kit's
+``sg13g2_buf_4`` at every input.
 
-``spi_miso`` uses the kit's 30 mA tri-state pad, whose delay tables end at
-10 pF. Its own pin adds 0.35 pF, so with the full 10 pF board load its
-delay is extrapolated beyond the characterized range. A board that keeps
-the ``spi_miso`` load under 9.6 pF stays within the tables.
+The modem is system-synchronous on ``mdm_clk`` with 13.0 ns of input and
+output delay each way (2 ns minimum input delay). The telecom add bus has
+5.1 ns of input delay against ``add_clk`` and the drop bus 5.8 ns of output
+delay against ``drop_clk``. SPI runs at 10 MHz at most and is sampled
+inside, so it needs no timing relation to any clock. ``test_mode`` and
+``scan_en`` are tied low on the board.
 
-3 Software start-up
-===================
+4 Clocks
+========
 
-After ``rst_n`` the datapath runs with every container enabled and every
-profile at F = 6,250 words and the full container count. Software then:
+The chip has three clock inputs from unrelated sources and one forwarded
+clock. No phase or frequency relation between the inputs is assumed, and
+every path between two of them is bound to 8 ns and crosses through a
+Gray-pointer FIFO, a held word with a synchronized toggle, or a two-flop
+synchronizer. The clocks are listed below.
+
+.. table:: Clocks
+
+   ==========  ==========  ==========  ==================================================
+   Pin         SDC clock   Frequency   Relation
+   ==========  ==========  ==========  ==================================================
+   core_clk    core_clk    120 MHz     Asynchronous to the others
+   add_clk     tel_clk     77.76 MHz   Asynchronous to the others
+   drop_clk    drop_clk    77.76 MHz   ``add_clk`` forwarded without inversion
+   mdm_clk     mdm_clk     50 MHz      Asynchronous to the others, shared with the modem
+   ==========  ==========  ==========  ==================================================
+
+The drop bus changes after each rising edge of ``drop_clk``. The SDC sets
+a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps.
+In the ``shift`` mode every clock pin is driven at 20 MHz from one tester
+source in phase, and in the ``mbist`` mode the functional clocks run.
+
+5 Reset and start-up
+====================
+
+``rst_n`` is asserted asynchronously and released in each domain through
+two flip-flops of that domain's clock, so every clock must run before
+``rst_n`` rises. The first SPI frame may start 100 ns after ``rst_n``
+rises. After ``rst_n`` the datapath runs with every container enabled and
+every profile at F = 6,250 words and the full container count. Software
+then:
 
 1. Sets DP_RESET, runs MBIST and reads DONE and FAIL (this also clears the
    counter and trace RAMs), and clears DP_RESET.
@@ -62,3 +120,44 @@ profile at F = 6,250 words and the full container count. Software then:
 3. Enables the interrupts it needs in IRQ_ENABLE.
 
 The counters saturate at 0xFFFFFFFF and are read with read-and-clear.
+TEL_RESET, MDM_RESET and DP_RESET each hold one domain in reset while set,
+with the effects at the pins that the interface specification lists.
+
+6 Power
+=======
+
+The reports take the core rails, VDD and VSS at 1.08 V, at 1.25 times the
+peak. The peak is the core power of the testbench's sustained workload run
+on the routed layout: every built container carried at the top profile,
+justifications staggered so that one falls in every frame, and scrambled
+payload. The specification names twelve containers, and the chip is built
+with nine, so the peak is the nine-container figure, which each report
+states from the run's own output.
+
+``srm_chip_ir.rpt`` gives the static drop of each rail at the cell pins
+against 2% of the supply, with the instances of highest drop.
+``srm_chip_em.rpt`` gives the current of every supply segment and via as a
+share of the technology LEF's DCCURRENTDENSITY, against 50%, with the worst
+segments and vias of each layer and, on lines of their own, each supply
+pad's connection to the core ring, the pad ring's rails, and the TopMetal
+ring sides, straps and vias. ``srm_chip_trunks.rpt`` gives each clock trunk
+net's mean absolute current at 1.32 V and its width, also at 1.25 times and
+against the same limit. Glitch power is left out, because the activity
+comes from a simulation without delays. The IR and EM reports each state
+the load at which their limit would be reached, which is the margin left
+for glitches.
+
+7 Not checked
+=============
+
+The items below were not checked for this hand-off.
+
+- The I/O supply (IOVDD, IOVSS) and the pads' own current, including
+  simultaneous switching of the 29 driven outputs, were not analysed.
+- No dynamic IR drop was computed.
+- The maximum and minimum SPEFs scale nominal capacitance and keep nominal
+  resistance. No corner rule set of the kit was extracted.
+- Timing models exist for the functional mode only. The ``shift`` and
+  ``mbist`` modes are timed on the netlist and SPEF with their own SDC.
+- The LEF abstract carries no antenna figures.
+- Glitch power is not in the IR, EM or trunk figures (section 6).

@@ -92,7 +92,7 @@ synthesis, layout, simulation and equivalence tools named in tools/
 | `make scan-sim`, `make four-state`, `make four-state-netlist` | Scan shift through every chain, four-state reset simulation of the RTL and the netlist |
 | `make utilization` | Floorplan, scan and layer targets on the final layout |
 | `make picture-final` | The layout picture above, from the routed layout |
-| `make handoff` | The die's hand-off views in build/handoff (GDS, LEF abstract, netlist, SPEF, Liberty at each corner), each checked against the routed die's ports |
+| `make handoff` | The die's hand-off views in build/handoff (GDS, LEF abstract, netlist, SPEF at the maximum, nominal and minimum RC corners, Liberty at each corner, pad table, IR, current density and clock trunk reports), each checked against the routed die's ports, the pad table also against the plan's pad order |
 
 `build/` is made afresh by every command and never committed.
 
