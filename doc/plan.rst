@@ -256,7 +256,11 @@ facing a 150 um standard-cell channel that holds their interface registers.
 The add-direction stores form a row along the north edge, flush east, with
 the two add-direction 256x32s in a second row below their channel. The
 drop-direction stores form a row above a 100 um strip along the south edge,
-flush west, with the two drop-direction 256x32s above their channel. The
+flush west, with the two drop-direction 256x32s above their channel. Each
+row of 256x32s leaves a 50 um channel between its two SRAMs and 40 um to
+the core's edge at its outer end, for the nets that cross the row between
+the stores' channel and the centre band; with 10 um between them and none
+at the edge, global routing overflowed on Metal2 in those gaps. The
 telecom logic sits in the north-west corner, between the add pads and the
 drop pads. The modem logic sits in the south-east corner and in the south
 and east strips, with each transmit register beside its pad. The engines
@@ -267,7 +271,9 @@ fill the centre band.
 
 The grid is a TopMetal1 and TopMetal2 core ring tied to the ten core supply
 pads, TopMetal2 horizontal and TopMetal1 vertical straps, Metal5 straps
-across each SRAM's Metal4 supply pins, and Metal1 rails. Signals route up to
+across each SRAM's Metal4 supply pins, and Metal1 rails. Each rail joins
+the TopMetal1 straps by a via stack four cuts wide, which leaves Metal2 to
+Metal4 tracks free under the rest of the strap. Signals route up to
 TopMetal1, and TopMetal2 carries supply only. The grid is first sized for
 150 mW at 1.2 V (125 mA a rail) and resized from the workload's measured
 power once the first placed run reports it. At 1.25 times the workload's

@@ -87,8 +87,9 @@ export CTS_BUF_DISTANCE  = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SRM_FLOW)/cts_repair.tcl
 
-# Hold into the SRAMs needs the margin at the fast corner
-export HOLD_SLACK_MARGIN  = 0.1
+# Hold into the SRAMs needs the margin at the fast corner: the sign-off
+# extraction reads SRAM data-input hold about 0.03 ns below the flow's
+export HOLD_SLACK_MARGIN  = 0.13
 export SETUP_SLACK_MARGIN = 0.0
 
 # ================================================================

@@ -12,6 +12,10 @@
 set channel     150.0
 set south_strip 100.0
 set macro_gap   10.0
+# Channels through each row of 256x32s, between its SRAMs and at its
+# outer end, for the nets between the stores' channel and the core
+set cross_gap   50.0
+set cross_end   40.0
 set site_width  0.48
 set row_height  3.78
 
@@ -62,8 +66,9 @@ proc snap_up   {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 # Places a row of SRAMs in name order, west to east, from x0 or ending
 # at x1, with its lower edge at y.
-proc place_row {block names orient y {x0 ""} {x1 ""}} {
-    upvar macro_gap gap site_width site_width
+proc place_row {block names orient y {x0 ""} {x1 ""} {row_gap ""}} {
+    upvar macro_gap macro_gap site_width site_width
+    set gap [expr {$row_gap eq "" ? $macro_gap : $row_gap}]
     set widths {}
     foreach name [lsort -dictionary $names] {
         lappend widths [lindex [macro_size $block $name] 0]
@@ -88,7 +93,8 @@ set small_height [lindex [macro_size $block [lindex [dict get $groups add_small]
 set add_store_y [snap_down [expr {$core_y1 - $store_height}] $row_height]
 set add_small_y [snap_down [expr {$add_store_y - $channel - $small_height}] $row_height]
 place_row $block [dict get $groups add_store] R0 $add_store_y "" $core_x1
-place_row $block [dict get $groups add_small] MX $add_small_y "" $core_x1
+place_row $block [dict get $groups add_small] MX $add_small_y \
+    "" [snap_down [expr {$core_x1 - $cross_end}] $site_width] $cross_gap
 
 # ================================================================
 # Drop direction, south
@@ -96,7 +102,8 @@ place_row $block [dict get $groups add_small] MX $add_small_y "" $core_x1
 set drop_store_y [snap_up [expr {$core_y0 + $south_strip}] $row_height]
 set drop_small_y [snap_up [expr {$drop_store_y + $store_height + $channel}] $row_height]
 place_row $block [dict get $groups drop_store] MX $drop_store_y $core_x0
-place_row $block [dict get $groups drop_small] R0 $drop_small_y $core_x0
+place_row $block [dict get $groups drop_small] R0 $drop_small_y \
+    [snap_up [expr {$core_x0 + $cross_end}] $site_width] "" $cross_gap
 
 # ================================================================
 # Fix and report

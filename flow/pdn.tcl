@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 # First sized for 150 mW at 1.2 V (125 mA a rail). The workload draws
 # 44.7 mW, so the straps now stand at twice the first pitch, which keeps
-# static drop at 1.25 times that power near 1.4% of the 2% limit.
+# static drop at 1.25 times that power under 1.8% of the 2% limit.
 
 # ================================================================
 # Supply nets
@@ -36,7 +36,9 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 180.0 -offset 
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 180.0 -offset 75.0 \
     -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Rail stacks four cuts wide: a stack across the whole strap left two
+# Metal2 tracks under it, and global routing overflowed there
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ================================================================
