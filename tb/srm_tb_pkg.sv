@@ -216,6 +216,7 @@ package srm_tb_pkg;
   int checker_probe_count [2][CONTAINERS];
   int checker_probe_place [2][CONTAINERS];
   longint checker_bytes [2][CONTAINERS];
+  int checker_since_j1 [CONTAINERS];
   string direction_name [2] = '{"radio", "drop"};
 
   // ================================================================
@@ -266,6 +267,8 @@ package srm_tb_pkg;
       end
       checker_locked[d][n] = 0;
       checker_probe_count[d][n] = -1;
+      if (d == DROP)
+        checker_since_j1[n] = -1;
     endfunction
 
     // where the bytes of a failed probe lie in the history, for the report
@@ -294,6 +297,7 @@ package srm_tb_pkg;
         checker_probe_count[d][n] = -1;
         checker_probe_place[d][n] = 0;
         checker_bytes[d][n] = 0;
+        checker_since_j1[n] = -1;
       end
   endfunction
 
@@ -331,6 +335,22 @@ package srm_tb_pkg;
   // knows the byte's place in its VC-3 from the pointer gives it, so that
   // the checker can lock on any eight bytes and need not wait for a J1.
   function automatic void checker_byte(int d, int n, byte unsigned value, bit j1, int place = -1);
+    // Every J1 of the drop bus follows the last one by exactly one VC-3,
+    // locked or not, until the container restarts
+    if (d == DROP) begin
+      if (j1) begin
+        if (checker_since_j1[n] > 0 && checker_since_j1[n] != VC3_BYTES)
+          report::container_error(d, n, $sformatf(": J1 %0d data bytes after the last", checker_since_j1[n]));
+        checker_since_j1[n] = 1;
+      end else if (checker_since_j1[n] > 0) begin
+        checker_since_j1[n]++;
+        if (checker_since_j1[n] > VC3_BYTES) begin
+          report::container_error(d, n, $sformatf(": more than %0d data bytes without a J1", VC3_BYTES));
+          checker_since_j1[n] = -1;
+        end
+      end
+    end
+
     if (!checker_locked[d][n]) begin
       if (j1) begin
         checker_probe_count[d][n] = 0;
@@ -342,10 +362,6 @@ package srm_tb_pkg;
       end
       if (checker_probe_count[d][n] < 0)
         return;
-      if (checker_probe_count[d][n] > 0 && j1) begin
-        report::container_error(d, n, $sformatf(": J1 %0d bytes after the last", checker_probe_count[d][n]));
-        checker_probe_count[d][n] = 0;
-      end
       checker_probe[d][n][checker_probe_count[d][n]] = value;
       checker_probe_count[d][n]++;
       if (checker_probe_count[d][n] == PROBE) begin
