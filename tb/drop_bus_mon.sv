@@ -57,9 +57,20 @@ module drop_bus_mon
   int     ff_place [CONTAINERS];
   int     mid_frame_stops = 0;
 
-  // how each stop ended at the next pointer word
+  // how each stop ended at the next pointer word, and by how much the
+  // store's refill came ahead of the generator's decision
   int     stops_to_ais [CONTAINERS];
   int     stops_to_pointer [CONTAINERS];
+  int     stops_either = 0;
+  realtime stop_margin [CONTAINERS];
+
+  // The generator takes a refill at its setup engine, which starts 180
+  // byte positions ahead of the first H1 of row 3 and gives each container
+  // 14 core cycles. The drop FIFO and the receive path put the store's
+  // refill up to REFILL_WINDOW nearer that point than the pins show it, so
+  // either outcome is accepted inside the window.
+  localparam int      ENGINE_LEAD   = 180;
+  localparam realtime REFILL_WINDOW = 500.0;
 
   function automatic void clear_statistics();
     for (int n = 0; n < CONTAINERS; n++) begin
@@ -96,6 +107,7 @@ module drop_bus_mon
       ff_j1_at[n] = -1;
       stops_to_ais[n] = 0;
       stops_to_pointer[n] = 0;
+      stop_margin[n] = 0.0;
     end
     clear_statistics();
   end
@@ -122,21 +134,26 @@ module drop_bus_mon
         flush_ff(n);
     end
 
-    // A stop in the last pointer frame leads to AIS-P here. A restarted
-    // container whose store has refilled may send its new pointer with
-    // N = 1001 at once instead, but one that the radio frame drops or
-    // sends with pointer 1023 has no restart under way.
+    // A stop in the last pointer frame leads to AIS-P here, unless the
+    // restarted container's store refilled before the generator's decision,
+    // when the new pointer comes with N = 1001 at once (interface 9.3). A
+    // container that is dropped or has pointer 1023 has no refill.
     if (stopping[n]) begin
-      if (word == 16'hFFFF)
+      realtime decision;
+      decision = $realtime - (byte_index - 3 * ROW_BYTES + ENGINE_LEAD) * bus_period + (14 * n + 1) * core_cycle;
+      stop_margin[n] = refill_ready_at[n] < 0.0 ? -1.0e9 : decision - refill_ready_at[n];
+      if (stop_margin[n] >= 0.0 && stop_margin[n] <= REFILL_WINDOW)
+        stops_either++;
+      if (word == 16'hFFFF && stop_margin[n] <= REFILL_WINDOW)
         stops_to_ais[n]++;
-      else if (flag == 4'b1001 && receive_carried[n] && receive_pointer[n] != POINTER_NONE) begin
+      else if (flag == 4'b1001 && stop_margin[n] >= 0.0) begin
         stops_to_pointer[n]++;
         ndf_previous[n] = 0;
       end else
         report::drop(enabled, frame_count, byte_index,
-                     $sformatf("container %0d stopped in mid-frame, then pointer word %04x%s", n, word,
-                               receive_carried[n] ? $sformatf(" (received pointer %0d)", receive_pointer[n])
-                                                  : " (not received)"));
+                     $sformatf("container %0d stopped in mid-frame, then pointer word %04x, where its store %s", n, word,
+                               stop_margin[n] < -1.0e8 ? "had no refill under way"
+                               : $sformatf("refilled %.3f us ahead of the decision", stop_margin[n] / 1000.0)));
     end
     stopping[n] = 0;
     adjust[n] = 0;

@@ -92,6 +92,21 @@ module modem_model
   int     header_profile = 0;
   logic [11:0] header_map = '0;
 
+  // the chip's receive side as the words show it (interface 8.1, 8.2)
+  bit     chip_sync = 0;
+  int     good_headers = 0;
+  bit     chip_carried [CONTAINERS];
+  int     chip_pointer [CONTAINERS];
+  int     chip_data [CONTAINERS];
+  int     agree_value [CONTAINERS];
+  int     agree_count [CONTAINERS];
+  int     slot_value [CONTAINERS];
+  logic [3:0] slot_flag [CONTAINERS];
+  int     slot_code [CONTAINERS];
+  int     slot_index [CONTAINERS];
+  int     refill_bytes [CONTAINERS];
+  bit     refill_j1 [CONTAINERS];
+
   // end-of-frame records for the throughput figure
   realtime frame_times [$];
   longint frame_bytes_total [$];
@@ -106,9 +121,8 @@ module modem_model
     for (int n = 0; n < CONTAINERS; n++) begin
       slot_carried[n] = 0;
       slot_unknown[n] = 1;
-      receive_carried[n] = 0;
-      receive_pointer[n] = POINTER_NONE;
     end
+    chip_lose_sync();
     clear_statistics();
   end
 
@@ -133,8 +147,8 @@ module modem_model
         report::hit(RADIO, n, "transmit restart");
       slot_carried[n] = 0;
       slot_unknown[n] = 1;
-      receive_carried[n] = 0;
     end
+    chip_lose_sync();
   endfunction
 
   // profile pins change so that edge (first-word edge + offset) sees the value
@@ -505,10 +519,151 @@ module modem_model
         word[13:8] ^= 6'(entry.value);
     end
 
-    // slot pointer as received
-    if (content_word >= 4 && content_word < 4 + 2 * receive_slots && content_word % 2 == 0)
-      receive_pointer[receive_order[(content_word - 4) / 2]] = int'(word[9:0]);
+    if (chip_sync && content_word >= 4) begin
+      chip_content_byte(2 * content_word, word[15:8]);
+      chip_content_byte(2 * content_word + 1, word[7:0]);
+    end
     return word;
+  endfunction
+
+  // ================================================================
+  // The chip's receive side, for the drop checker
+  // ================================================================
+
+  function automatic void chip_stop(int n);
+    chip_pointer[n] = -1;
+    agree_count[n] = 0;
+    refill_bytes[n] = -1;
+    refill_ready_at[n] = -1.0;
+  endfunction
+
+  function automatic void chip_lose_sync();
+    chip_sync = 0;
+    good_headers = 0;
+    for (int n = 0; n < CONTAINERS; n++) begin
+      chip_carried[n] = 0;
+      chip_stop(n);
+    end
+  endfunction
+
+  // pointer of the next frame, as the chip predicts it
+  function automatic int chip_predict(int pointer, int data_bytes);
+    for (int k = 0; k < 3; k++)
+      if (pointer + 765 * k >= data_bytes)
+        return pointer + 765 * k - data_bytes;
+    return 0;
+  endfunction
+
+  // sync and carried set at each header: three bad headers lose sync,
+  // two good ones in a row find it, and a container entering the map is
+  // restored with no pointer
+  function automatic void chip_header(bit bad);
+    if (chip_sync && header_errors >= 3)
+      chip_lose_sync();
+    else if (!chip_sync) begin
+      good_headers = bad ? 0 : good_headers + 1;
+      chip_sync = good_headers >= 2;
+    end
+    for (int n = 0; n < CONTAINERS; n++) begin
+      bit carried;
+      carried = chip_sync && frame_map[n];
+      if (carried != chip_carried[n])
+        chip_stop(n);
+      chip_carried[n] = carried;
+      if (carried && chip_pointer[n] >= 0)
+        chip_pointer[n] = chip_predict(chip_pointer[n], chip_data[n]);
+      if (carried && agree_count[n] > 0)
+        agree_value[n] = chip_predict(agree_value[n], chip_data[n]);
+      chip_data[n] = VC3_BYTES;
+      slot_index[n] = 0;
+    end
+  endfunction
+
+  // the pointer rules of a received slot overhead
+  function automatic void chip_slot(int n);
+    int value;
+    bit restart;
+    value = slot_value[n];
+    restart = 0;
+    chip_data[n] = VC3_BYTES + (slot_code[n] == 2) - (slot_code[n] == 1);
+    if (value == POINTER_NONE) begin
+      chip_stop(n);
+      return;
+    end
+    if (matches4(slot_flag[n], 4'b1001) >= 3 && value < VC3_BYTES) begin
+      restart = chip_pointer[n] != value;
+      chip_pointer[n] = value;
+      agree_count[n] = 0;
+    end else if (chip_pointer[n] < 0 || value != chip_pointer[n]) begin
+      if (agree_count[n] > 0 && value == agree_value[n])
+        agree_count[n]++;
+      else begin
+        agree_value[n] = value;
+        agree_count[n] = 1;
+      end
+      if (agree_count[n] >= 3) begin
+        restart = chip_pointer[n] != value;
+        chip_pointer[n] = value;
+        agree_count[n] = 0;
+      end
+    end else
+      agree_count[n] = 0;
+    if (restart) begin
+      refill_bytes[n] = 0;
+      refill_j1[n] = 0;
+      refill_ready_at[n] = -1.0;
+    end
+  endfunction
+
+  // one data byte written to the receive store while a pointer is taken
+  function automatic void chip_data_byte(int n);
+    int index;
+    index = slot_index[n]++;
+    if (chip_pointer[n] < 0 || refill_bytes[n] < 0)
+      return;
+    refill_bytes[n]++;
+    if (index == chip_pointer[n] || index == chip_pointer[n] + VC3_BYTES)
+      refill_j1[n] = 1;
+    if (refill_bytes[n] >= 256 && refill_j1[n] && refill_ready_at[n] < 0.0)
+      refill_ready_at[n] = $realtime;
+  endfunction
+
+  function automatic void chip_content_byte(int index, logic [7:0] value);
+    int slots;
+    int overhead_end;
+    int n;
+    int position;
+    slots = receive_slots;
+    if (slots == 0)
+      return;
+    overhead_end = 8 + 4 * slots;
+    if (index < overhead_end) begin
+      n = receive_order[(index - 8) / 4];
+      if (!chip_carried[n])
+        return;
+      if ((index - 8) % 4 == 0) begin
+        slot_flag[n] = value[7:4];
+        slot_value[n] = int'(value[1:0]) << 8;
+      end
+      else if ((index - 8) % 4 == 1)
+        slot_value[n] += int'(value);
+      else if ((index - 8) % 4 == 2) begin
+        logic [1:0] voted;
+        voted[0] = (value[0] + value[2] + value[4]) >= 2;
+        voted[1] = (value[1] + value[3] + value[5]) >= 2;
+        slot_code[n] = voted == 2'b11 ? 0 : int'(voted);
+        chip_slot(n);
+      end else if (slot_code[n] == 2)
+        chip_data_byte(n);
+      return;
+    end
+    if (index >= overhead_end + VC3_BYTES * slots)
+      return;
+    n = receive_order[(index - overhead_end) % slots];
+    position = (index - overhead_end) / slots;
+    if (!chip_carried[n] || (position == 0 && slot_code[n] == 1))
+      return;
+    chip_data_byte(n);
   endfunction
 
   // The chip keeps the slot map over two bad headers in a row and drops
@@ -521,11 +676,10 @@ module modem_model
         bad = 1;
     header_errors = bad ? header_errors + 1 : 0;
     receive_slots = 0;
-    for (int n = 0; n < CONTAINERS; n++) begin
-      receive_carried[n] = frame_map[n] && header_errors < 3;
+    for (int n = 0; n < CONTAINERS; n++)
       if (frame_map[n])
         receive_order[receive_slots++] = n;
-    end
+    chip_header(bad);
   endfunction
 
   // ================================================================

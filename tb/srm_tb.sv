@@ -623,8 +623,8 @@ module srm_tb;
       to_ais += u_drop.stops_to_ais[n];
       to_pointer += u_drop.stops_to_pointer[n];
     end
-    $display("- drop stops in mid-frame in the pointer case: %0d followed by AIS-P, %0d by N = 1001 at once", to_ais,
-             to_pointer);
+    $display("- drop stops in mid-frame in the pointer case: %0d followed by AIS-P, %0d by N = 1001 at once, %0d near the decision",
+             to_ais, to_pointer, u_drop.stops_either);
 
     // each spell out of NORM sends pointer 1023 once, and so may each J1
     // jump (NDF or three NEW), when the slot restarts before its new J1
@@ -730,8 +730,9 @@ module srm_tb;
     if (u_drop.new_data_flags[n] == flags || !checker_locked[DROP][n])
       tb_error($sformatf("container %0d restarted with J1 %0d bytes into its slot: %0d new data flags, drop payload %s",
                          n, lead, u_drop.new_data_flags[n] - flags, checker_locked[DROP][n] ? "locked" : "not locked"));
-    $display("- drop restart of container %0d %.1f us into a drop pointer frame, J1 %0d bytes into its slot: %s, pointer %0d with N = 1001 in drop frame %0d",
-             n, since_row, lead, outcome, u_drop.accepted[n], u_drop.frame_count - (u_drop.byte_index < 3 * ROW_BYTES ? 1 : 0));
+    $display("- drop restart of container %0d %.1f us into a drop pointer frame, J1 %0d bytes into its slot: %s, refill %.3f us ahead of the decision, pointer %0d with N = 1001 in drop frame %0d",
+             n, since_row, lead, outcome, u_drop.stop_margin[n] / 1000.0, u_drop.accepted[n],
+             u_drop.frame_count - (u_drop.byte_index < 3 * ROW_BYTES ? 1 : 0));
     hit_allowed[n] = 0;
     bytes = checker_bytes[DROP][n];
     row_frame = u_drop.byte_index < 3 * ROW_BYTES + 36 ? u_drop.frame_count : u_drop.frame_count + 1;
@@ -1568,6 +1569,8 @@ module srm_tb;
         core_period = period;
     end
     mdm_period = mdm_period * (1.0 + ppm * 1.0e-6);
+    bus_period = add_period;
+    core_cycle = core_period;
     void'($urandom(seed));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("error_limit=%d", error_limit));

@@ -161,10 +161,12 @@ package srm_tb_pkg;
   // Receive side, as the modem hands it to the chip
   // ================================================================
 
-  // slot map and slot pointers of the received frames, after any error
-  // that the test puts in
-  bit receive_carried [CONTAINERS];
-  int receive_pointer [CONTAINERS];
+  // When the chip's receive store has held 256 bytes and a J1 since the
+  // last restart of each container, or -1, and the periods that place the
+  // pointer generator's decision on it
+  realtime refill_ready_at [CONTAINERS];
+  realtime bus_period = 12.86;
+  realtime core_cycle = 8.333;
 
   // ================================================================
   // History of the VC-3 bytes put on the add bus
