@@ -679,6 +679,12 @@ module srm_tb;
     // J1 first: the store refills well before the next pointer row, which
     // carries the new pointer with N = 1001
     restart_case(n, 0, 1);
+
+    // J1 534 and 535 bytes into the slot: the store refills just before
+    // and just after the generator's setup engine reads the refill of
+    // container 2, some 2.1 us ahead of the row
+    restart_case(n, 534, 1);
+    restart_case(n, 535, 0);
     restart_done = 1;
   endtask
 
