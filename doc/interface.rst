@@ -573,8 +573,14 @@ the port, which follows from sampling at 120 MHz, is given below.
    ``spi_cs_n`` high time between frames              100 ns min
    Falling ``spi_sck`` to ``spi_miso`` valid          40 ns max
    ``spi_cs_n`` high to ``spi_miso`` released         40 ns max
-   ``rst_n`` high to ``spi_cs_n`` low                 100 ns min
+   ``rst_n`` high to ``spi_cs_n`` low                 16.7 ns min
    =================================================  ============
+
+The SPI pins pass through a two-flop synchronizer that ``rst_n`` clears,
+so the port sees ``spi_cs_n`` two ``core_clk`` periods after it falls and
+drives ``spi_miso`` from then on. After ``rst_n`` rises, the core reset
+synchronizer keeps that pin synchronizer cleared for up to two further
+periods (16.7 ns), after which the port samples as it does within a frame.
 
 10.2 Register map
 -----------------

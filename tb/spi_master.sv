@@ -14,9 +14,9 @@ module spi_master
 );
 
   // Frame timing at the specification's limits: 50 ns high and low
-  // times, 50 ns from spi_cs_n falling to the first rising spi_sck and
-  // from the last rising spi_sck to spi_cs_n rising, 100 ns between
-  // frames. The 16th rising spi_sck, which ends a command, comes
+  // times, 50 ns from spi_cs_n falling to the first rising spi_sck unless
+  // a frame asks for less, 50 ns from the last rising spi_sck to spi_cs_n
+  // rising, 100 ns between frames. The 16th rising spi_sck, which ends a command, comes
   // COMMAND_RISE after the frame starts, and the 56th, after which a
   // write takes effect, LAST_RISE after it.
   localparam realtime HALF         = 50.0;
@@ -36,7 +36,8 @@ module spi_master
 
   // one frame of 56 bits; cs_n rises after bit `length` when it is shorter
   task automatic transfer(input bit read, input bit clear, input logic [11:0] address, input logic [31:0] write_data,
-                          output logic [31:0] read_data, input int length = 56, input realtime start = 0.0);
+                          output logic [31:0] read_data, input int length = 56, input realtime start = 0.0,
+                          input realtime lead = HALF);
     logic [55:0] frame;
     while (busy)
       #(HALF);
@@ -48,7 +49,7 @@ module spi_master
     cs_n = 1'b0;
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       mosi = frame[55 - bit_index];
-      #(HALF);
+      #(bit_index == 0 ? lead : HALF);
       sck = 1'b1;
       if (bit_index >= 24)
         read_data[55 - bit_index] = miso;

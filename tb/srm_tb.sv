@@ -69,6 +69,11 @@ module srm_tb;
     #(core_fall - $realtime);
   endtask
 
+  // just after the next rising edge of core_clk
+  task automatic wait_core_rise();
+    #((core_clk ? core_fall + core_period / 2.0 : core_fall - core_period / 2.0) - $realtime + 0.1);
+  endtask
+
   // ================================================================
   // Chip and its neighbours
   // ================================================================
@@ -833,6 +838,7 @@ module srm_tb;
     logic [31:0] before_trace;
     logic [31:0] value;
     int goal;
+    realtime released;
 
     power_on();
     u_modem.profile_value = 3'd7;
@@ -858,6 +864,7 @@ module srm_tb;
     u_drop.in_reset = 0;
     u_drop.lose_frame();
     u_drop.enabled = 1;
+    reg_expect(REG_ADD_STATUS, 32'h2, 32'h03FF0003, "container 0 in LOP with A = 0 right after TEL_RESET");
 
     // the second frame checked after the reset is built before the add
     // pointers can be reacquired
@@ -884,6 +891,7 @@ module srm_tb;
       tb_error("MDM_RESET: RX_STATUS in SYNC");
     u_modem.expect_idle = 0;
     write_control(32'h0);
+    reg_expect(REG_RX_STATUS, 32'h0, 32'h1, "RX_STATUS out of SYNC right after MDM_RESET");
 
     // Two profile changes while the link relocks, then DP_RESET (R3).
     // Framing breaks are an error again once the modem has checked a
@@ -948,14 +956,19 @@ module srm_tb;
     u_modem.expect_idle = 0;
     u_modem.profile_value = 3'd7;
     config_reset();
-    wait_core_fall();
+    wait_core_rise();
     rst_n = 1'b1;
+    released = $realtime;
     u_drop.in_reset = 0;
     u_drop.lose_frame();
     u_drop.enabled = 1;
 
-    // first register access right after the release
-    #50.0;
+    // First register access at the earliest time after rst_n that the
+    // interface allows, with the shortest spi_cs_n lead. rst_n rose just
+    // after a core_clk edge, the slowest phase for its synchronizer.
+    u_spi.transfer(1'b1, 1'b0, REG_ID, 32'h0, value, 56, released + 2.0 * core_period, 30.0);
+    if (value != 32'h53524D01)
+      tb_error($sformatf("first frame after rst_n: ID reads %08x", value));
     reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID after rst_n");
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7F, "IRQ_ENABLE after rst_n");
     reg_expect(REG_CONTROL, 32'h0, 32'h7, "CONTROL after rst_n");
