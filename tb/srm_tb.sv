@@ -1221,18 +1221,15 @@ module srm_tb;
     change_profile(5, 1, "one cycle after");
     change_profile(3, 0, "four containers, ties to the lower number");
     change_profile(4, -1, "profile too small for its slots");
+    change_profile(7, 0, "all restored");
     goal = u_modem.frames_checked + 3;
     while (!all_ais() && u_modem.frames_checked < goal)
       wait_us(1.0);
     for (int n = 0; n < built_containers; n++)
       if (!u_drop.ais_frame[n])
         tb_error($sformatf("container %0d not AIS-P with no slots in the frame", n));
-    change_profile(7, 0, "all restored");
-
-    // the next profile taken from the last good header
-    change_profile(6, 0, "change with a bad header");
-    u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0100);
-    u_modem.wait_frames(3);
+    change_profile(6, 0, "profile 6");
+    goal = u_modem.frames_checked + 3;
     set = expected_slot_map(6);
     target = 8;
     watched = 12'h1AC;
@@ -1242,6 +1239,7 @@ module srm_tb;
     clear_counters(REG_ADD_COUNT, 12'(1 << target), 3, 3);
     wait_locked(set, 8, "restored");
     allow_hits(12'hFFF, 1'b0);
+    wait_checked(goal);
     for (int n = 0; n < built_containers; n++)
       if (set[n] && restores[n] > 0 && (u_drop.ais_entries[n] == ais_base[n] || u_drop.new_data_flags[n] == flag_base[n]))
         tb_error($sformatf("container %0d: %0d AIS-P entries and %0d new data flags over its drop and restore", n,
@@ -1276,7 +1274,7 @@ module srm_tb;
     wait_checked(goal);
     wait_locked(set, 6, "after the slot pointer errors");
     allow_hits(12'hFFF, 1'b0);
-    expect_count(REG_DROP_COUNT, 12'hC0, 4, 4, "CRC errors in SYNC");
+    expect_count(REG_DROP_COUNT, 12'hC0, 3, 3, "CRC errors in SYNC");
     expect_count(REG_DROP_COUNT, 12'hC1, 0, 0, "sync losses after two bad headers");
     expect_count(REG_DROP_COUNT, 16 * 2 + 7, 3, 3, "pointer mismatches of container 2");
     expect_count(REG_DROP_COUNT, 16 * 2 + 1, 0, 0, "container 2 pointers taken after three frames");
@@ -1289,14 +1287,25 @@ module srm_tb;
     if (u_drop.new_data_flags[target] == flag_base[target])
       tb_error($sformatf("container %0d: no new data flag on the drop bus after the add NDF", target));
 
-    // three bad headers, so sync is lost and found again
+    // A profile change, made while every container is settled, whose own
+    // frame has the first of three bad headers. That frame and the next
+    // take the profile and map that the last good header announced, so the
+    // kept containers are not hit (S5), and the third loses sync.
+    change_profile(5, 0, "change with a bad header");
+    u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0100);
+    u_modem.corrupt(3, u_modem.CORRUPT_HEADER, 3, 16'h0002);
+    u_modem.corrupt(4, u_modem.CORRUPT_HEADER, 0, 16'h0001);
+    wait_checked(u_modem.frames_checked + 3);
+    set = expected_slot_map(5);
+    expect_count(REG_DROP_COUNT, 12'hC0, 2, 2, "CRC errors in the frame of the change and the next");
+    expect_count(REG_DROP_COUNT, 12'hC1, 0, 0, "sync losses after the change");
+    check_rx_status("after the change with a bad header");
+
+    // the third bad header, so sync is lost and found again
     expect_break();
     for (int n = 0; n < CONTAINERS; n++)
       ais_base[n] = u_drop.ais_entries[n];
-    u_modem.corrupt(1, u_modem.CORRUPT_HEADER, 3, 16'h8000);
-    u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0002);
-    u_modem.corrupt(3, u_modem.CORRUPT_HEADER, 0, 16'h0001);
-    goal = u_modem.frames_checked + 4;
+    goal = u_modem.frames_checked + 3;
     forever begin
       logic [11:0] waiting;
       waiting = '0;
