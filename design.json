@@ -72,8 +72,7 @@
       "+test=radio",
       "+test=resets",
       "+test=store +ppm=20",
-      "+test=spi",
-      "+test=mbist"
+      "+test=spi"
     ]
   },
   "spec": "doc/interface.rst",

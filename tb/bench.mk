@@ -38,8 +38,7 @@ BENCH_RUNS := \
   radio \
   resets \
   store \
-  spi \
-  mbist
+  spi
 BENCH_ARGS_store := +ppm=20
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/V$(BENCH_TOP)

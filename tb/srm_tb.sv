@@ -493,6 +493,10 @@ module srm_tb;
       expect_count(REG_ADD_COUNT, 16 * n + 1, increments, increments, $sformatf("container %0d increments", n));
       expect_count(REG_ADD_COUNT, 16 * n + 2, decrements, decrements, $sformatf("container %0d decrements", n));
     end
+    for (int n = 0; n < built_containers; n++)
+      if (!checker_locked[DROP][n])
+        tb_error($sformatf("container %0d not carried on the drop bus before MBIST", n));
+    run_mbist();
   endtask
 
   // ================================================================
@@ -1497,14 +1501,14 @@ module srm_tb;
   // MBIST over SPI
   // ================================================================
 
+  // MBIST at the end of the workload, with every container carried, so
+  // that AIS-P during DP_RESET replaces live traffic
   task automatic run_mbist();
     logic [31:0] value;
     int polls;
     int frame;
     int place;
 
-    power_on();
-    discover_containers();
     reg_write(REG_IRQ_ENABLE, 32'h20);
 
     // refused while the datapath runs
@@ -1620,7 +1624,6 @@ module srm_tb;
       "spi":      run_spi();
       "radio":    run_radio();
       "store":    run_store();
-      "mbist":    run_mbist();
       default:    tb_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
