@@ -1225,13 +1225,13 @@ module srm_tb;
     change_profile(5, 1, "one cycle after");
     change_profile(3, 0, "four containers, ties to the lower number");
     change_profile(4, -1, "profile too small for its slots");
-    change_profile(7, 0, "all restored");
     goal = u_modem.frames_checked + 3;
     while (!all_ais() && u_modem.frames_checked < goal)
       wait_us(1.0);
     for (int n = 0; n < built_containers; n++)
       if (!u_drop.ais_frame[n])
         tb_error($sformatf("container %0d not AIS-P with no slots in the frame", n));
+    change_profile(7, 0, "all restored");
     change_profile(6, 0, "profile 6");
     goal = u_modem.frames_checked + 3;
     set = expected_slot_map(6);
