@@ -63,7 +63,7 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - During DP_RESET the drop bus loses frame instead of showing AIS-P.
      - The drop frame counter and the AIS-P substitution are reset only by rst_n.
-     - resets (DP_RESET and TEL_RESET alone, framing and AIS-P on the drop bus); mbist
+     - resets (DP_RESET and TEL_RESET alone, framing and AIS-P on the drop bus); workload (MBIST under DP_RESET after the steady state, every carried container sent as AIS-P)
    * - R9
      - High
      - A TEL_RESET returns one FIFO end to 0 while the other stays: stale reads, lost bytes.
@@ -113,36 +113,57 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - One bad header after a profile change lost every container for about 1 ms.
      - Each header carries the next frame's profile and map under its CRC, and a change applies one frame later.
-     - radio (profile change with a bad header: sync kept, the CRC error counted, every container relocked); that change comes while every container is still restoring, so the no-hit check does not apply to it
+     - radio (a change made with every container settled, whose frame has the first of three bad headers: no kept container hit, two CRC errors counted and sync kept until the third)
    * - B1
      - Medium
      - A J1 move early in a drop pointer frame refills the store before the next pointer row. The specification asked both for AIS-P in that frame and for the new pointer as soon as the store holds 256 bytes and a J1.
      - Section 9.3 settled: the refilled restart sends its pointer with N = 1001 at once, and AIS-P comes first only while the restart is incomplete.
-     - pointer (container 2 restarted 35 us into a drop pointer frame, with J1 late in its slot and with J1 at once)
+     - pointer (container 2 restarted 35 us into a drop pointer frame with J1 720, 0, 534 and 535 bytes into its slot; at 534 and 535 the store refills just before and just after the setup engine reads it)
 
 The bench itself was reworked for speed in commit 3dc923d, and the rework
-brought the following gaps to light. They are not closed.
+brought the following gaps to light. All but the last are closed.
 
 * The drop checker's error for more than 765 data bytes between two J1
-  bytes can never fire, because its count restarts at the J1 before it is
-  tested.
-* The first SPI access after ``rst_n`` starts 50 ns after its rising edge,
-  against the 100 ns that the interface's timing table asks of the master,
-  because the requirement asks for an access in the first cycle after a
-  reset. The run passes.
-* The mbist run carries no container, so its check of AIS-P during
-  DP_RESET would pass without it. The resets run makes the same check with
-  traffic.
-* After a sync loss, after a modem reset and for a one-frame pointer error,
-  the drop checker's record of what the chip receives can accept N = 1001
-  after a stop where the chip would send AIS-P. It never wrongly requires
-  AIS-P.
-* Case B1 is run 28 us and 48 us away from the next pointer row, so the
-  boundary of the refill decision itself is not tested.
-* One branch that the earlier bench reached only by its timing is no
-  longer reached: the mapper's prediction for slot pointer 764 after a
-  positive justification. Line and branch coverage stay at 98.5% and
-  96.8%.
+  bytes could never fire, because its count restarted at the J1 before it
+  was tested. The checker now counts the data bytes of every drop
+  container from J1 to J1, locked or not, until the container restarts. A
+  J1 after any other count than 765, or a 766th byte without one, is an
+  error in every run.
+* The mbist run carried no container, so its check of AIS-P during
+  DP_RESET would have passed without it. MBIST now runs at the end of the
+  workload run, where DP_RESET replaces every carried container with
+  AIS-P, and the separate run is gone.
+* After a sync loss, a modem reset or a one-frame pointer error, the drop
+  checker accepted N = 1001 after a stop where the chip sends AIS-P. The
+  modem model now follows the receive rules of the chip (sync, carried
+  set, pointers taken and restarts) and notes when each restarted store
+  holds 256 bytes and a J1. After a stop the checker requires N = 1001 at
+  once when that refill came more than 0.5 us ahead of the pointer
+  generator's decision as the pins show it, AIS-P when it came after it
+  or not at all, and accepts either within the 0.5 us by which the drop
+  FIFO and the receive path shift the decision (every run).
+* The first SPI access after ``rst_n`` started 50 ns after its rising
+  edge, against 100 ns in the interface's timing table. The table now
+  gives the 16.7 ns that the reset synchronizers need, and the resets run
+  releases ``rst_n`` just after a ``core_clk`` edge and starts its first
+  frame exactly 16.7 ns later with a 30 ns ``spi_cs_n`` lead. After
+  TEL_RESET, MDM_RESET and DP_RESET a register read follows the releasing
+  write at the 100 ns frame spacing.
+* Case B1 was run only 28 us and 48 us away from the next pointer row.
+  The pointer run now also restarts container 2 with J1 534 and 535 bytes
+  into its slot, where the store refills 0.36 us and 0.22 us ahead of the
+  decision as the pins show it. The first gives N = 1001 at once and the
+  second an AIS-P frame first, which places the setup engine's read of the
+  refill between them.
+* S5 fell while the containers were still restoring. It now falls when
+  every container is settled (table above).
+* One branch that the earlier bench reached only by its timing is still
+  not reached: the mapper's prediction for slot pointer 764 after a
+  positive justification. A positive justification needs a transmit store
+  17 bytes below its centre. Within the add bus's rules that takes at
+  least 17 add-side increments four frames apart (8.5 ms), and with the
+  modem clock within its tolerance far longer, so no run reaches it. Line
+  and branch coverage stay at 98.5% and 96.8%.
 
 Checked and holding: die of 2,320 um a side from the ring and a core of
 about 1,600 um at 52%; SRAM rows of 1,250 um; 21 pads a side with none for

@@ -1,0 +1,177 @@
+.. ----------------------------------------------------------------
+.. bench_gaps.rst  Bench gaps of the review, closed on the RTL
+.. ----------------------------------------------------------------
+
+==============================================
+Bench gaps of the design review, closed
+==============================================
+
+The speed rework of the bench in commit 3dc923d left seven gaps, which the
+design review lists. This record covers the bench commits 6268969 to
+b5d7862, which close six of them, and the runs that measured the bench
+afterwards. The RTL, the constraints and the layout are unchanged, so no
+layout run was made. Every run passes on the RTL.
+
+Changes
+=======
+
+The drop checker now counts the data bytes of each container from J1 to
+J1, locked or not, until the container restarts. The old test of the
+spacing sat behind the reset of its own count and could never fire, and
+has gone.
+
+After a stop in mid-frame the checker used to accept N = 1001 whenever the
+radio still carried the container with a valid pointer. The modem model
+now follows the chip's receive rules (sync, carried set, pointers taken at
+once or after three agreeing frames, and restarts) and notes when each
+restarted store holds 256 bytes and a J1. The checker places the pointer
+generator's decision 180 byte positions ahead of the first H1 of row 3
+plus 14 core cycles for each container before it, as its setup engine
+works, and compares the refill with it. It requires N = 1001 at once when
+the refill came more than 0.5 us ahead, AIS-P when it came later or not
+at all, and accepts either inside those 0.5 us, which the drop FIFO and
+the receive path take.
+
+The refill decision was found by restarting container 2 in the pointer
+run with J1 at several leads into its slot. The margin is the refill's
+lead on the decision as the pins show it.
+
+.. table:: Case B1 against the lead of J1 in the slot
+
+   ======  =========  ========================
+   Lead    Margin     Next pointer word
+   ======  =========  ========================
+   520     +2.62 us   N = 1001 at once
+   530     +1.00 us   N = 1001 at once
+   533     +0.54 us   N = 1001 at once
+   534     +0.36 us   N = 1001 at once
+   535     +0.22 us   AIS-P frame first
+   536     +0.04 us   AIS-P frame first
+   540     -0.62 us   AIS-P frame first
+   ======  =========  ========================
+
+The step lies between 534 and 535 bytes, so the receive path and the drop
+FIFO put the decision 0.22 to 0.36 us nearer the refill than the pins
+show. The pointer run now restarts container 2 at both leads as well as
+at 720 and 0 bytes.
+
+The interface's SPI timing table asked for 100 ns from ``rst_n`` high to
+``spi_cs_n`` low. After ``rst_n`` rises the core reset synchronizer keeps
+the SPI pin synchronizer cleared for at most two ``core_clk`` periods, so
+the table now gives 16.7 ns. The resets run releases ``rst_n`` just after
+a ``core_clk`` edge and begins its first frame exactly 16.7 ns later, with
+``spi_cs_n`` 30 ns ahead of the first rising ``spi_sck``. After TEL_RESET
+and MDM_RESET a status read follows the releasing write at the 100 ns
+frame spacing.
+
+The profile change with a bad header (S5) now comes with every container
+settled, and its frame carries the first of three bad headers, so the
+sync loss that follows costs no extra frames. MBIST runs at the end of the
+workload run with the nine containers carried, and the mbist run is gone.
+
+Checks on bad inputs
+====================
+
+Each new check was run once on a bad input, from a copy of the bench in
+the build folder with the fault planted behind a plusarg. None of these
+faults is in the repository. The copy was built as the bench is, and each
+run was started as ``Vsrm_tb +test=RUN PLUSARG +period_ns=8.333``.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Run and plusarg
+     - Fault
+     - First report
+   * - workload ``+plant_j1_drop=3``
+     - J1 mark of drop container 3 dropped once
+     - ``drop container 3: more than 765 data bytes without a J1``
+   * - workload ``+plant_j1_extra=3``
+     - J1 mark added at byte 98 of drop container 3
+     - ``drop container 3: J1 98 data bytes after the last``
+   * - pointer ``+plant_flip=1``
+     - prediction after a stop inverted
+     - ``container 3 stopped in mid-frame, then pointer word ffff, where its store refilled 1000.000 us ahead of the decision`` (14 errors)
+   * - pointer ``+b1_lead=534 +b1_lead2=535``
+     - B1 expectations swapped
+     - ``container 2 restarted with J1 534 bytes into its slot: N = 1001 at once, expected an AIS-P frame first``, and 535 likewise
+   * - resets ``+plant_spi_early=1``
+     - first frame with ``spi_cs_n`` falling together with ``rst_n``
+     - ``SPI: spi_miso is 1 in bit 0 of the command phase``
+   * - resets ``+plant_soft_early=1``
+     - the post-reset reads made before TEL_RESET and MDM_RESET
+     - ``register 030 reads 00180d00, expected 00000002``, and ``register 006 reads 01ff0071, expected 00000000``
+   * - radio ``+plant_s5=1``
+     - the header that announces the change bad as well
+     - ``drop container 3: byte 00, expected 76``, and on every kept container (454 errors)
+   * - workload ``+plant_ais_early=1``
+     - AIS-P expected before DP_RESET is written
+     - ``container 0 not sent as AIS-P``, and every carried container after it
+
+The last row fails only because the workload run carries traffic when
+DP_RESET is written. The old mbist run, with nothing carried, would have
+passed it.
+
+Bench time
+==========
+
+The simulated time of each run is below, with the mbist run's scenario
+now at the end of the workload run. The simulated time is exact, while the
+wall time swings by a third with the load of the machine.
+
+.. table:: Simulated time of each run
+
+   ========  ============  ============
+   Run       Before (ms)   After (ms)
+   ========  ============  ============
+   workload  2.110         2.333
+   pointer   2.643         2.643
+   radio     3.652         3.902
+   resets    3.543         3.544
+   store     2.422         2.422
+   spi       1.524         1.524
+   mbist     0.298         --
+   Total     16.19         16.37
+   ========  ============  ============
+
+The sign-off command counted 42 s and 43 s for the old bench on a quiet
+machine, and 37.9 s for the new one with the B1 and S5 cases in place,
+before commit b5d7862 gave the radio run back 0.12 ms.
+With the machine loaded, the old and the new bench each took 46 s by its
+count, one run after the other. In sequence on that loaded machine the
+old bench took 33.4 s and the new one 37.9 s, with single runs varying by
+1.5 s from one start to the next. The aim of about 35 s is not met. The
+bench spends its time in the design at every clock edge, traffic or not,
+and five of its six runs begin with the chip's own lock-in of about 0.67
+ms (three NORM pointer frames, the store refills and a radio frame), which
+no bench setting shortens. A further cut needs fewer runs that each lock
+in, or shorter scenarios.
+
+Coverage and mutants
+====================
+
+Coverage with ``signoff run signoff/srm_chip.toml --only
+design,bench,coverage -j 8`` is unchanged at 98.516% of lines (1,859 of
+1,887) and 96.774% of branches (840 of 868), with the same uncovered list.
+
+The one mutant run, on commit a437153, caught 24 of 30 (bar 26) and 15 of
+20 in control logic (bar 14). The survivors are the five of the pending
+list and one more: the mapper's seen profile toggle stuck at 1 (mutant
+30). Moving the restoring profile change of the radio run one frame
+sooner had shifted the changes against the parity of the profile toggle.
+Commit b5d7862 puts the change back after the AIS-P check, and the radio
+run of that commit, built with the same fault in a copy of
+``rtl/mapper.v``, fails with ``radio frame 13: next profile 4, the modem
+gave 7 one frame before``. The mutant run was not repeated, so 25 of 30
+rests on that check.
+
+Not done
+========
+
+The mapper's prediction for slot pointer 764 after a positive
+justification is still not reached. A positive justification needs the
+transmit store 17 bytes below its centre, which the add bus within its
+rules brings only with 17 increments four frames apart (8.5 ms), and the
+modem clock within its tolerance far more slowly. The branch stays in the
+review's list.

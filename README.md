@@ -57,7 +57,7 @@ results.
 | No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 8, four-state |
 | Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (83%), missed**; 15 of 20 in control | 8, pending |
 | Line and branch coverage | >= 90% | 98.5% lines, 96.8% branches | 8 |
-| Bench runs together | under 40 s | 33 s in sequence on a quiet machine; **the sign-off command counted 45 s** with its runs side by side (40.5 s and 49 s in CI dry runs of 3494095 and 714c2b2) | 8 |
+| Bench runs together | under 40 s | 16.4 ms simulated in six runs; the sign-off command counted 37.9 s on a quiet machine and **46 s on a loaded one**, where the bench before it also took 46 s | runs/bench_gaps.rst |
 | Hand-off views | GDS, LEF, netlist, SPEF, Liberty per corner | 7 of 7 agree with the die's 68 signal ports and size | 8, handoff |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (mutants, electrical) | 8 |
 
@@ -68,9 +68,10 @@ changes a container that the 9-container build leaves unused, two change
 nothing at the pins, and two are reached only with modem pauses far
 beyond the specified pace. The power figures rest on the workload's
 activity, simulated without cell delays, so glitch power is left out.
-The bench's runs take 40.5 to 49 s together by the sign-off command's
-count, which runs them side by side, and the design review lists the gaps
-in the bench that are known and not yet closed.
+The bench's runs take 38 to 46 s together by the sign-off command's
+count, which runs them side by side, depending on the machine's load. The
+design review lists one gap in the bench that is still open: a mapper
+branch that no run within the specified clock tolerances reaches.
 SRAM figures rest on the kit's Liberty views.
 
 ## Using it
