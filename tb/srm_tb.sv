@@ -69,6 +69,11 @@ module srm_tb;
     #(core_fall - $realtime);
   endtask
 
+  // just after the next rising edge of core_clk
+  task automatic wait_core_rise();
+    #((core_clk ? core_fall + core_period / 2.0 : core_fall - core_period / 2.0) - $realtime + 0.1);
+  endtask
+
   // ================================================================
   // Chip and its neighbours
   // ================================================================
@@ -488,6 +493,10 @@ module srm_tb;
       expect_count(REG_ADD_COUNT, 16 * n + 1, increments, increments, $sformatf("container %0d increments", n));
       expect_count(REG_ADD_COUNT, 16 * n + 2, decrements, decrements, $sformatf("container %0d decrements", n));
     end
+    for (int n = 0; n < built_containers; n++)
+      if (!checker_locked[DROP][n])
+        tb_error($sformatf("container %0d not carried on the drop bus before MBIST", n));
+    run_mbist();
   endtask
 
   // ================================================================
@@ -623,8 +632,8 @@ module srm_tb;
       to_ais += u_drop.stops_to_ais[n];
       to_pointer += u_drop.stops_to_pointer[n];
     end
-    $display("- drop stops in mid-frame in the pointer case: %0d followed by AIS-P, %0d by N = 1001 at once", to_ais,
-             to_pointer);
+    $display("- drop stops in mid-frame in the pointer case: %0d followed by AIS-P, %0d by N = 1001 at once, %0d near the decision",
+             to_ais, to_pointer, u_drop.stops_either);
 
     // each spell out of NORM sends pointer 1023 once, and so may each J1
     // jump (NDF or three NEW), when the slot restarts before its new J1
@@ -679,6 +688,12 @@ module srm_tb;
     // J1 first: the store refills well before the next pointer row, which
     // carries the new pointer with N = 1001
     restart_case(n, 0, 1);
+
+    // J1 534 and 535 bytes into the slot: the store refills just before
+    // and just after the generator's setup engine reads the refill of
+    // container 2, some 2.1 us ahead of the row
+    restart_case(n, 534, 1);
+    restart_case(n, 535, 0);
     restart_done = 1;
   endtask
 
@@ -730,8 +745,9 @@ module srm_tb;
     if (u_drop.new_data_flags[n] == flags || !checker_locked[DROP][n])
       tb_error($sformatf("container %0d restarted with J1 %0d bytes into its slot: %0d new data flags, drop payload %s",
                          n, lead, u_drop.new_data_flags[n] - flags, checker_locked[DROP][n] ? "locked" : "not locked"));
-    $display("- drop restart of container %0d %.1f us into a drop pointer frame, J1 %0d bytes into its slot: %s, pointer %0d with N = 1001 in drop frame %0d",
-             n, since_row, lead, outcome, u_drop.accepted[n], u_drop.frame_count - (u_drop.byte_index < 3 * ROW_BYTES ? 1 : 0));
+    $display("- drop restart of container %0d %.1f us into a drop pointer frame, J1 %0d bytes into its slot: %s, refill %.3f us ahead of the decision, pointer %0d with N = 1001 in drop frame %0d",
+             n, since_row, lead, outcome, u_drop.stop_margin[n] / 1000.0, u_drop.accepted[n],
+             u_drop.frame_count - (u_drop.byte_index < 3 * ROW_BYTES ? 1 : 0));
     hit_allowed[n] = 0;
     bytes = checker_bytes[DROP][n];
     row_frame = u_drop.byte_index < 3 * ROW_BYTES + 36 ? u_drop.frame_count : u_drop.frame_count + 1;
@@ -826,6 +842,7 @@ module srm_tb;
     logic [31:0] before_trace;
     logic [31:0] value;
     int goal;
+    realtime released;
 
     power_on();
     u_modem.profile_value = 3'd7;
@@ -851,6 +868,7 @@ module srm_tb;
     u_drop.in_reset = 0;
     u_drop.lose_frame();
     u_drop.enabled = 1;
+    reg_expect(REG_ADD_STATUS, 32'h2, 32'h03FF0003, "container 0 in LOP with A = 0 right after TEL_RESET");
 
     // the second frame checked after the reset is built before the add
     // pointers can be reacquired
@@ -877,6 +895,7 @@ module srm_tb;
       tb_error("MDM_RESET: RX_STATUS in SYNC");
     u_modem.expect_idle = 0;
     write_control(32'h0);
+    reg_expect(REG_RX_STATUS, 32'h0, 32'h1, "RX_STATUS out of SYNC right after MDM_RESET");
 
     // Two profile changes while the link relocks, then DP_RESET (R3).
     // Framing breaks are an error again once the modem has checked a
@@ -941,14 +960,19 @@ module srm_tb;
     u_modem.expect_idle = 0;
     u_modem.profile_value = 3'd7;
     config_reset();
-    wait_core_fall();
+    wait_core_rise();
     rst_n = 1'b1;
+    released = $realtime;
     u_drop.in_reset = 0;
     u_drop.lose_frame();
     u_drop.enabled = 1;
 
-    // first register access right after the release
-    #50.0;
+    // First register access at the earliest time after rst_n that the
+    // interface allows, with the shortest spi_cs_n lead. rst_n rose just
+    // after a core_clk edge, the slowest phase for its synchronizer.
+    u_spi.transfer(1'b1, 1'b0, REG_ID, 32'h0, value, 56, released + 2.0 * core_period, 30.0);
+    if (value != 32'h53524D01)
+      tb_error($sformatf("first frame after rst_n: ID reads %08x", value));
     reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID after rst_n");
     reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7F, "IRQ_ENABLE after rst_n");
     reg_expect(REG_CONTROL, 32'h0, 32'h7, "CONTROL after rst_n");
@@ -1208,11 +1232,8 @@ module srm_tb;
       if (!u_drop.ais_frame[n])
         tb_error($sformatf("container %0d not AIS-P with no slots in the frame", n));
     change_profile(7, 0, "all restored");
-
-    // the next profile taken from the last good header
-    change_profile(6, 0, "change with a bad header");
-    u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0100);
-    u_modem.wait_frames(3);
+    change_profile(6, 0, "profile 6");
+    goal = u_modem.frames_checked + 3;
     set = expected_slot_map(6);
     target = 8;
     watched = 12'h1AC;
@@ -1222,6 +1243,7 @@ module srm_tb;
     clear_counters(REG_ADD_COUNT, 12'(1 << target), 3, 3);
     wait_locked(set, 8, "restored");
     allow_hits(12'hFFF, 1'b0);
+    wait_checked(goal);
     for (int n = 0; n < built_containers; n++)
       if (set[n] && restores[n] > 0 && (u_drop.ais_entries[n] == ais_base[n] || u_drop.new_data_flags[n] == flag_base[n]))
         tb_error($sformatf("container %0d: %0d AIS-P entries and %0d new data flags over its drop and restore", n,
@@ -1256,7 +1278,7 @@ module srm_tb;
     wait_checked(goal);
     wait_locked(set, 6, "after the slot pointer errors");
     allow_hits(12'hFFF, 1'b0);
-    expect_count(REG_DROP_COUNT, 12'hC0, 4, 4, "CRC errors in SYNC");
+    expect_count(REG_DROP_COUNT, 12'hC0, 3, 3, "CRC errors in SYNC");
     expect_count(REG_DROP_COUNT, 12'hC1, 0, 0, "sync losses after two bad headers");
     expect_count(REG_DROP_COUNT, 16 * 2 + 7, 3, 3, "pointer mismatches of container 2");
     expect_count(REG_DROP_COUNT, 16 * 2 + 1, 0, 0, "container 2 pointers taken after three frames");
@@ -1269,14 +1291,25 @@ module srm_tb;
     if (u_drop.new_data_flags[target] == flag_base[target])
       tb_error($sformatf("container %0d: no new data flag on the drop bus after the add NDF", target));
 
-    // three bad headers, so sync is lost and found again
+    // A profile change, made while every container is settled, whose own
+    // frame has the first of three bad headers. That frame and the next
+    // take the profile and map that the last good header announced, so the
+    // kept containers are not hit (S5), and the third loses sync.
+    change_profile(5, 0, "change with a bad header");
+    u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0100);
+    u_modem.corrupt(3, u_modem.CORRUPT_HEADER, 3, 16'h0002);
+    u_modem.corrupt(4, u_modem.CORRUPT_HEADER, 0, 16'h0001);
+    wait_checked(u_modem.frames_checked + 3);
+    set = expected_slot_map(5);
+    expect_count(REG_DROP_COUNT, 12'hC0, 2, 2, "CRC errors in the frame of the change and the next");
+    expect_count(REG_DROP_COUNT, 12'hC1, 0, 0, "sync losses after the change");
+    check_rx_status("after the change with a bad header");
+
+    // the third bad header, so sync is lost and found again
     expect_break();
     for (int n = 0; n < CONTAINERS; n++)
       ais_base[n] = u_drop.ais_entries[n];
-    u_modem.corrupt(1, u_modem.CORRUPT_HEADER, 3, 16'h8000);
-    u_modem.corrupt(2, u_modem.CORRUPT_HEADER, 3, 16'h0002);
-    u_modem.corrupt(3, u_modem.CORRUPT_HEADER, 0, 16'h0001);
-    goal = u_modem.frames_checked + 4;
+    goal = u_modem.frames_checked + 3;
     forever begin
       logic [11:0] waiting;
       waiting = '0;
@@ -1468,14 +1501,14 @@ module srm_tb;
   // MBIST over SPI
   // ================================================================
 
+  // MBIST at the end of the workload, with every container carried, so
+  // that AIS-P during DP_RESET replaces live traffic
   task automatic run_mbist();
     logic [31:0] value;
     int polls;
     int frame;
     int place;
 
-    power_on();
-    discover_containers();
     reg_write(REG_IRQ_ENABLE, 32'h20);
 
     // refused while the datapath runs
@@ -1568,6 +1601,8 @@ module srm_tb;
         core_period = period;
     end
     mdm_period = mdm_period * (1.0 + ppm * 1.0e-6);
+    bus_period = add_period;
+    core_cycle = core_period;
     void'($urandom(seed));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("error_limit=%d", error_limit));
@@ -1589,7 +1624,6 @@ module srm_tb;
       "spi":      run_spi();
       "radio":    run_radio();
       "store":    run_store();
-      "mbist":    run_mbist();
       default:    tb_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
