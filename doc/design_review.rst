@@ -171,7 +171,7 @@ brought the following gaps to light. All but the last are closed.
   and branch coverage stay at 98.5% and 96.8%.
 
 Checked and holding: die of 2,364 um a side as built from the ring (the
-plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM rows of 1,250 um; 21 pads a side with none for
-supply on the east; the 512x32 read path at about 7.3 ns of 8.333; the
-``mdm_tx_en`` path; the locked periods, uncertainties, port budgets, loads,
-IR limit and layers.
+plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM
+rows of 1,250 um; 21 pads a side with none for supply on the east; the
+512x32 read path at about 7.3 ns of 8.333; the ``mdm_tx_en`` path; the
+locked periods, uncertainties, port budgets, loads, IR limit and layers.
