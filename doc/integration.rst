@@ -108,8 +108,9 @@ source in phase, and in the ``mbist`` mode the functional clocks run.
 
 ``rst_n`` is asserted asynchronously and released in each domain through
 two flip-flops of that domain's clock, so every clock must run before
-``rst_n`` rises. The first SPI frame may start 100 ns after ``rst_n``
-rises. After ``rst_n`` the datapath runs with every container enabled and
+``rst_n`` rises. The first SPI frame may start 16.7 ns (two ``core_clk``
+periods) after ``rst_n`` rises, as the SPI timing table of the interface
+specification gives. After ``rst_n`` the datapath runs with every container enabled and
 every profile at F = 6,250 words and the full container count. Software
 then:
 
