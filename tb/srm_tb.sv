@@ -505,6 +505,15 @@ module srm_tb;
 
   logic [15:0] case_counts [0:9 * CONTAINERS - 1];
 
+  // The far end takes over the received slot of a container whose case
+  // has ended, from the frame given, and twice sends a new data code with
+  // a new pointer, which moves J1 and restarts the drop side. Each restart
+  // comes at the start of a radio frame, 90 us ahead of the next drop
+  // pointer row (run_pointer). The store needs some 42 us for 256 bytes.
+  int restart_container = 2;
+  int restart_frame = 10;
+  bit restart_done = 0;
+
   // the counters of a container whose case has ended
   task automatic check_case_counts(int n);
     logic [31:0] value;
@@ -663,15 +672,6 @@ module srm_tb;
   // ================================================================
   // Drop restarts on a J1 move, before and after the pointer row
   // ================================================================
-
-  // The far end takes over the received slot of a container whose case
-  // has ended, from the frame given, and twice sends a new data code with
-  // a new pointer, which moves J1 and restarts the drop side. Each restart
-  // comes at the start of a radio frame, 90 us ahead of the next drop
-  // pointer row (run_pointer). The store needs some 42 us for 256 bytes.
-  int restart_container = 2;
-  int restart_frame = 10;
-  bit restart_done = 0;
 
   task automatic restart_phases(int n);
     int deadline;
@@ -1501,6 +1501,8 @@ module srm_tb;
   // MBIST over SPI
   // ================================================================
 
+  logic [11:0] mbist_zero_counters [8] = '{12'h100, 12'h101, 12'h1BF, 12'h1FF, 12'h200, 12'h2C3, 12'h2FF, 12'h2B7};
+
   // MBIST at the end of the workload, with every container carried, so
   // that AIS-P during DP_RESET replaces live traffic
   task automatic run_mbist();
@@ -1565,11 +1567,11 @@ module srm_tb;
     u_modem.wait_frames(1);
   endtask
 
-  logic [11:0] mbist_zero_counters [8] = '{12'h100, 12'h101, 12'h1BF, 12'h1FF, 12'h200, 12'h2C3, 12'h2FF, 12'h2B7};
-
   // ================================================================
   // Main
   // ================================================================
+
+  int trace_add = -1;
 
   // the bench's CRC against the model's header vectors
   logic [47:0] header_vectors [0:64];
@@ -1630,8 +1632,6 @@ module srm_tb;
   end
 
   // ADD_STATUS of one container at every add frame, for debugging
-  int trace_add = -1;
-
   initial begin
     logic [31:0] value;
     #1;
