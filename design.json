@@ -70,9 +70,7 @@
       "+test=workload",
       "+test=pointer",
       "+test=radio",
-      "+test=resets",
-      "+test=store +ppm=20",
-      "+test=spi"
+      "+test=store +ppm=20"
     ]
   },
   "spec": "doc/interface.rst",

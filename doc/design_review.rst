@@ -38,7 +38,7 @@ Bench runs are named by their ``+test=`` argument.
      - Medium
      - The profile crosses as a toggle of changes; after two changes and a DP_RESET the toggle history matches and the mapper keeps its reset profile.
      - The held profile is re-sent with a toggle at every transmit first word.
-     - resets (DP_RESET after two profile changes)
+     - workload (DP_RESET after two profile changes)
    * - R4
      - Medium
      - The generator samples fill once per SDH frame while it has a sawtooth within each radio frame: needless adjustments.
@@ -53,7 +53,7 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - Twelve increments in one frame need 24 RAM cycles within 18.5; a clear-on-read meeting an increment loses or doubles it.
      - 16-entry event queue; read-and-clear is an operation of the same pipeline.
-     - spi (all AU-3s justified in one frame, read-and-clear swept around events)
+     - workload (all AU-3s justified in one frame after rst_n, read-and-clear swept around events)
    * - R7
      - High
      - In shift, a scanned reset synchronizer or soft-reset bit asserts a reset mid-shift.
@@ -63,12 +63,12 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - During DP_RESET the drop bus loses frame instead of showing AIS-P.
      - The drop frame counter and the AIS-P substitution are reset only by rst_n.
-     - resets (DP_RESET and TEL_RESET alone, framing and AIS-P on the drop bus); workload (MBIST under DP_RESET after the steady state, every carried container sent as AIS-P)
+     - workload (DP_RESET and TEL_RESET alone, framing and AIS-P on the drop bus, then MBIST under DP_RESET with every carried container sent as AIS-P)
    * - R9
      - High
      - A TEL_RESET returns one FIFO end to 0 while the other stays: stale reads, lost bytes.
      - Each reset clears both ends of every FIFO with an end in its domain.
-     - resets (each soft reset alone in traffic, then relock and check the data)
+     - workload (each soft reset and rst_n alone in traffic after the steady state, then relock and check the data)
    * - R10
      - Medium
      - The locked cell count of 62,000 lets 93,000 logic cells pass the size check.
@@ -113,7 +113,7 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - DP_RESET cleared the drop FIFO that must carry AIS-P during that reset.
      - The drop FIFO is cleared only by rst_n and TEL_RESET.
-     - resets (DP_RESET alone: J0 and AIS-P on the drop bus)
+     - workload (DP_RESET alone: J0 and AIS-P on the drop bus)
    * - S5
      - High
      - One bad header after a profile change lost every container for about 1 ms.
@@ -135,9 +135,9 @@ brought the following gaps to light. All but the last are closed.
   J1 after any other count than 765, or a 766th byte without one, is an
   error in every run.
 * The mbist run carried no container, so its check of AIS-P during
-  DP_RESET would have passed without it. MBIST now runs at the end of the
-  workload run, where DP_RESET replaces every carried container with
-  AIS-P, and the separate run is gone.
+  DP_RESET would have passed without it. MBIST now runs in the workload
+  run with every container carried, so that DP_RESET replaces each of
+  them with AIS-P, and the separate run is gone.
 * After a sync loss, a modem reset or a one-frame pointer error, the drop
   checker accepted N = 1001 after a stop where the chip sends AIS-P. The
   modem model now follows the receive rules of the chip (sync, carried
@@ -149,7 +149,7 @@ brought the following gaps to light. All but the last are closed.
   FIFO and the receive path shift the decision (every run).
 * The first SPI access after ``rst_n`` started 50 ns after its rising
   edge, against 100 ns in the interface's timing table. The table now
-  gives the 16.7 ns that the reset synchronizers need, and the resets run
+  gives the 16.7 ns that the reset synchronizers need, and the workload run
   releases ``rst_n`` just after a ``core_clk`` edge and starts its first
   frame exactly 16.7 ns later with a 30 ns ``spi_cs_n`` lead. After
   TEL_RESET, MDM_RESET and DP_RESET a register read follows the releasing

@@ -36,9 +36,7 @@ BENCH_RUNS := \
   workload \
   pointer \
   radio \
-  resets \
-  store \
-  spi
+  store
 BENCH_ARGS_store := +ppm=20
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/V$(BENCH_TOP)

@@ -423,6 +423,8 @@ module srm_tb;
   // Workload run
   // ================================================================
 
+  // Steady state at the top profile, then every reset alone in traffic,
+  // MBIST and the slip sweep, each after the chip has locked again
   task automatic run_workload();
     logic [11:0] set;
     realtime start;
@@ -493,10 +495,13 @@ module srm_tb;
       expect_count(REG_ADD_COUNT, 16 * n + 1, increments, increments, $sformatf("container %0d increments", n));
       expect_count(REG_ADD_COUNT, 16 * n + 2, decrements, decrements, $sformatf("container %0d decrements", n));
     end
+    soft_resets(set);
+    pin_reset(set);
     for (int n = 0; n < built_containers; n++)
       if (!checker_locked[DROP][n])
         tb_error($sformatf("container %0d not carried on the drop bus before MBIST", n));
     run_mbist();
+    slip_sweep();
   endtask
 
   // ================================================================
@@ -833,21 +838,15 @@ module srm_tb;
     u_modem.break_allowed = 1;
   endtask
 
-  // TEL_RESET, MDM_RESET, DP_RESET after two profile changes (R3), and
-  // rst_n, each alone in mid-traffic, with traffic on every port in the
-  // first cycle after it ends (R8, R9)
-  task automatic run_resets();
-    logic [11:0] set;
+  // TEL_RESET, MDM_RESET and DP_RESET after two profile changes (R3),
+  // each alone in mid-traffic, with traffic on every port in the first
+  // cycle after it ends (R8, R9)
+  task automatic soft_resets(logic [11:0] set);
     logic [31:0] before_count;
     logic [31:0] before_trace;
     logic [31:0] value;
     int goal;
-    realtime released;
 
-    power_on();
-    u_modem.profile_value = 3'd7;
-    discover_containers();
-    set = all_built();
     program_profile(6, 6250, built_containers);
     program_profile(5, 6250, built_containers);
     clear_counters(REG_ADD_COUNT, 12'h001, 1, 1);
@@ -933,74 +932,30 @@ module srm_tb;
       tb_error("DP_RESET: drop frame moved");
     wait_locked(set, 12, "after DP_RESET");
     allow_hits(12'hFFF, 1'b0);
+  endtask
+
+  // Test mode, then rst_n in mid-traffic. From the first frame after
+  // rst_n the register port gives its reset values, and every AU-3 is
+  // justified in one pointer frame (R6) while the chip locks again.
+  task automatic pin_reset(logic [11:0] set);
+    logic [31:0] value;
+    logic [11:0] unlisted [12] = '{12'h007, 12'h00F, 12'h018, 12'h01F, 12'h02C, 12'h02F, 12'h03C, 12'h04C,
+                                   12'h050, 12'h0FF, 12'h500, 12'hFFF};
+    realtime released;
+    int j0s;
+    int cycles;
+    int first;
 
     // registers that rst_n must return to their reset values
     reg_write(REG_IRQ_ENABLE, 32'h7F);
     program_profile(3, 5000, 6);
     program_container(5, 1, 9);
 
-    // rst_n
     expect_break();
-    u_drop.enabled = 0;
-    wait_us(3.7);
-    rst_n = 1'b0;
-    #1.0;
-    if (drop_data !== 8'hFF || drop_j0 !== 1'b0)
-      tb_error($sformatf("rst_n: drop bus %02x j0 %b", drop_data, drop_j0));
-    if (mdm_tx_data !== 16'h0000 || mdm_tx_sof !== 1'b0)
-      tb_error($sformatf("rst_n: transmit word %04x sof %b", mdm_tx_data, mdm_tx_sof));
-    if (irq !== 1'b0)
-      tb_error("rst_n: irq high");
-    u_drop.in_reset = 1;
-    u_drop.enabled = 1;
-    u_modem.expect_idle = 1;
-    u_modem.hunt();
-    #(next_add_j0(3200.0) - 1200.0 - $realtime);
-    u_drop.enabled = 0;
-    u_modem.expect_idle = 0;
-    u_modem.profile_value = 3'd7;
-    config_reset();
-    wait_core_rise();
-    rst_n = 1'b1;
-    released = $realtime;
-    u_drop.in_reset = 0;
-    u_drop.lose_frame();
-    u_drop.enabled = 1;
 
-    // First register access at the earliest time after rst_n that the
-    // interface allows, with the shortest spi_cs_n lead. rst_n rose just
-    // after a core_clk edge, the slowest phase for its synchronizer.
-    u_spi.transfer(1'b1, 1'b0, REG_ID, 32'h0, value, 56, released + 2.0 * core_period, 30.0);
-    if (value != 32'h53524D01)
-      tb_error($sformatf("first frame after rst_n: ID reads %08x", value));
-    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID after rst_n");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7F, "IRQ_ENABLE after rst_n");
-    reg_expect(REG_CONTROL, 32'h0, 32'h7, "CONTROL after rst_n");
-    reg_expect(REG_PROFILE + 12'd3, {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE_3 after rst_n");
-    reg_expect(REG_CONTAINER + 12'd5, 32'h1, 32'hF1, "CONTAINER_5 after rst_n");
-    wait_locked(set, 12, "after rst_n");
-  endtask
-
-  // ================================================================
-  // SPI registers, counters and interrupts
-  // ================================================================
-
-  task automatic run_spi();
-    logic [11:0] set;
-    logic [31:0] value;
-    logic [11:0] unlisted [12] = '{12'h007, 12'h00F, 12'h018, 12'h01F, 12'h02C, 12'h02F, 12'h03C, 12'h04C,
-                                   12'h050, 12'h0FF, 12'h500, 12'hFFF};
-    longint slips;
-    longint counted;
-    int j0s;
-    int cycles;
-    int first;
-
-    power_on();
-
-    // test mode with rst_n high: every reset comes from the pin, so the
-    // register port answers and the drop bus keeps its frame (R7); a reset
-    // follows, since the synchronizers hold what test mode left
+    // Test mode with rst_n high. Every reset comes from the pin, so the
+    // register port answers and the drop bus keeps its frame (R7). The
+    // rst_n pulse follows, since the synchronizers hold what test mode left.
     test_mode = 1'b1;
     j0s = 0;
     cycles = 0;
@@ -1028,21 +983,48 @@ module srm_tb;
     @(posedge add_clk);
     if (u_drop.j0_misplaced != j0s || cycles >= 10000)
       tb_error($sformatf("test mode: drop J0 moved or lost after test mode fell (%0d add_clk cycles)", cycles));
-    u_drop.lose_frame();
-    u_modem.hunt();
-    power_on();
-    first = u_add.byte_index < 12 ? u_add.frame_count : u_add.frame_count + 1;
 
-    // reset values, the interpreter state before the first pointer word
-    // and the interrupt status before the first container enters NORM
+    // rst_n
+    u_drop.enabled = 0;
+    wait_us(3.7);
+    rst_n = 1'b0;
+    #1.0;
+    if (drop_data !== 8'hFF || drop_j0 !== 1'b0)
+      tb_error($sformatf("rst_n: drop bus %02x j0 %b", drop_data, drop_j0));
+    if (mdm_tx_data !== 16'h0000 || mdm_tx_sof !== 1'b0)
+      tb_error($sformatf("rst_n: transmit word %04x sof %b", mdm_tx_data, mdm_tx_sof));
+    if (irq !== 1'b0)
+      tb_error("rst_n: irq high");
+    u_drop.in_reset = 1;
+    u_drop.enabled = 1;
+    u_modem.expect_idle = 1;
+    u_modem.hunt();
+    #(next_add_j0(3200.0) - 1200.0 - $realtime);
+    u_drop.enabled = 0;
+    u_modem.expect_idle = 0;
+    u_modem.profile_value = 3'd7;
+    config_reset();
+    wait_core_rise();
+    rst_n = 1'b1;
+    released = $realtime;
+    first = u_add.byte_index < 12 ? u_add.frame_count : u_add.frame_count + 1;
+    u_drop.in_reset = 0;
+    u_drop.lose_frame();
+    u_drop.enabled = 1;
+
+    // First register access at the earliest time after rst_n that the
+    // interface allows, with the shortest spi_cs_n lead. rst_n rose just
+    // after a core_clk edge, the slowest phase for its synchronizer.
+    u_spi.transfer(1'b1, 1'b0, REG_ID, 32'h0, value, 56, released + 2.0 * core_period, 30.0);
+    if (value != 32'h53524D01)
+      tb_error($sformatf("first frame after rst_n: ID reads %08x", value));
+
+    // the interpreter state before the first pointer word and the
+    // interrupt status before the first container enters NORM
     reg_expect(REG_ADD_STATUS, 32'h2, 32'h03FF0003, "container 0 in LOP with A = 0 after reset");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7F, "IRQ_STATUS reset");
-    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID");
-    reg_expect(REG_CONTROL, 32'h0, 32'hFFFFFFFF, "CONTROL reset");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE reset");
-    reg_expect(REG_MBIST, 32'h0, 32'h03FF0007, "MBIST reset");
+
     discover_containers(1);
-    set = all_built();
 
     // All AU-3s justified in one pointer frame (R6). The counters are
     // cleared before it, and the requests wait for the fourth frame from
@@ -1050,11 +1032,18 @@ module srm_tb;
     // in NORM.
     clear_counters(REG_ADD_COUNT, set, 1, 1);
     clear_counters(REG_ADD_COUNT, set, 7, 7);
-    for (int p = 0; p < 8; p++)
-      reg_expect(REG_PROFILE + 12'(p), {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE reset");
     u_add.wait_byte(first + 2, ROW_BYTES);
     for (int n = 0; n < CONTAINERS; n++)
       u_add.request_inc[n] = 1;
+
+    // reset values
+    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID after rst_n");
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFFFFFF, "CONTROL after rst_n");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE after rst_n");
+    reg_expect(REG_MBIST, 32'h0, 32'h03FF0007, "MBIST reset");
+    reg_expect(REG_CONTAINER + 12'd5, 32'h1, 32'hF1, "CONTAINER_5 after rst_n");
+    for (int p = 0; p < 8; p++)
+      reg_expect(REG_PROFILE + 12'(p), {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE reset");
 
     // writes and unlisted addresses
     reg_write(REG_IRQ_ENABLE, 32'h55);
@@ -1101,6 +1090,16 @@ module srm_tb;
       if (value != again)
         tb_error($sformatf("plain reads of a quiet counter give %0d then %0d", value, again));
     end
+    wait_locked(set, 12, "after rst_n");
+  endtask
+
+  // An interrupt on an add frame slip, then read-and-clear swept across
+  // slip events (R6). The add bus keeps slipping after the sweep, so this
+  // ends the run.
+  task automatic slip_sweep();
+    logic [31:0] value;
+    longint slips;
+    longint counted;
 
     // interrupt on an add frame slip
     reg_write(REG_IRQ_STATUS, 32'h7F);
@@ -1503,8 +1502,8 @@ module srm_tb;
 
   logic [11:0] mbist_zero_counters [8] = '{12'h100, 12'h101, 12'h1BF, 12'h1FF, 12'h200, 12'h2C3, 12'h2FF, 12'h2B7};
 
-  // MBIST at the end of the workload, with every container carried, so
-  // that AIS-P during DP_RESET replaces live traffic
+  // MBIST after the resets of the workload run, with every container
+  // carried, so that AIS-P during DP_RESET replaces live traffic
   task automatic run_mbist();
     logic [31:0] value;
     int polls;
@@ -1592,6 +1591,8 @@ module srm_tb;
     real period;
     $timeformat(-9, 1, " ns", 14);
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "workload")
+      watchdog_ns = 9.0e6;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ppm=%f", ppm));
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -1622,8 +1623,6 @@ module srm_tb;
     case (test_name)
       "workload": run_workload();
       "pointer":  run_pointer();
-      "resets":   run_resets();
-      "spi":      run_spi();
       "radio":    run_radio();
       "store":    run_store();
       default:    tb_error($sformatf("no run named %s", test_name));
@@ -1646,7 +1645,8 @@ module srm_tb;
 
   // watchdog on simulated time
   initial begin
-    #(watchdog_ns);
+    #1.0;
+    #(watchdog_ns - 1.0);
     tb_error("watchdog: the run did not finish");
     finish_run();
   end
