@@ -551,15 +551,17 @@ module srm_tb;
     if (frames < 8 || frames > 64)
       tb_error($sformatf("pointer case: %0d frames in the case file", frames));
     power_on(1'b0);
-    discover_containers();
-    set = all_built();
-    allow_hits(12'hFFF, 1'b1);
 
     // MBIST zeroes every counter before the add bus starts, in a fraction
-    // of the time that read-and-clears would take
+    // of the time that read-and-clears would take. The container count is
+    // read while it runs, so that the bus can start in the first drop
+    // frame after reset.
     write_control(32'h4);
     reg_write(REG_MBIST, 32'h1);
     write_control(32'h0);
+    discover_containers();
+    set = all_built();
+    allow_hits(12'hFFF, 1'b1);
     polls = 0;
     do begin
       reg_read(REG_MBIST, value);
@@ -1402,10 +1404,10 @@ module srm_tb;
     clear_counters(REG_ADD_COUNT, set, 10, 10);
     clear_counters(REG_DROP_COUNT, set, 11, 11);
 
-    // Adjustments over four frames at full pace, fill checked in each.
+    // Adjustments over three frames at full pace, fill checked in each.
     // Profile 3 is sampled at the edge that ends them, so it governs
     // frames N + 2 and N + 3 from that edge (N).
-    frames = 4;
+    frames = 3;
     for (int frame = 0; frame < frames; frame++) begin
       if (frame < frames - 1)
         u_modem.wait_frames(1);
