@@ -425,6 +425,66 @@ At each rising edge of ``mdm_clk`` at which ``mdm_rx_en`` is high,
 ``mdm_rx_data`` holds a received word. The chip assumes nothing of the
 received pace beyond the transmit rule above.
 
+7.3 Pauses beyond the pace rule
+-------------------------------
+
+A modem that holds ``mdm_tx_en`` or ``mdm_rx_en`` low far beyond the pace
+rule makes the stores slip. No word of a radio frame is lost or repeated at
+the pins: the transmit frame goes on with the word after the pause, and the
+demapper keeps SYNC, because it counts words and not time. Each store holds
+a ring of 512 byte places for each container, and its fill is the difference
+of its 10-bit write and read counts. A write is never refused, so a byte
+written 512 bytes after one that is still unread takes its place. A read
+returns the byte last written to its place before the read.
+
+While ``mdm_tx_en`` is low the mapper stops, and the add side goes on
+writing every carried container's transmit store at 765 bytes per 125 us
+(6.12 bytes per us). What a running slot does depends on the fill that the
+pause leaves, as listed below. From the centre of 256 bytes, a fill of 480
+is reached after 36.6 us and one of 512 after 41.8 us.
+
+.. table:: Transmit store after a pause
+
+   ===============  ===============================================================
+   Fill             Result
+   ===============  ===============================================================
+   273 to 480       Negative justifications, one each frame, until the fill is
+                    272 or less (section 6.5).
+   481 to 512       At its next slot overhead the slot restarts (section 6.6)
+                    and counts one transmit store slip (ADD_COUNT ``16n + 10``).
+                    That frame carries pointer 1023 and 0xFF data bytes. The
+                    frames after it carry pointer 1023 until the store holds 256
+                    bytes written since the restart, among them a J1, and then
+                    the true pointer with the new data code.
+   513 to 1,023     As above. In addition, the data bytes of the slot from the
+                    end of the pause to the end of that frame are the bytes last
+                    written to the places read. These lie 512 bytes on in the
+                    VC-3 stream from those expected, and the pointer of that
+                    frame does not hold for them.
+   ===============  ===============================================================
+
+A pause that adds 768 bytes or more (125 us from the centre) takes the fill
+past 1,023, and the 10-bit fill then no longer shows how far the store was
+overfilled. Such pauses are outside this specification.
+
+While ``mdm_rx_en`` is low the demapper writes nothing, and the pointer
+generator goes on reading every running container's receive store at the
+same 6.12 bytes per us. Once a store is empty, each byte that it cannot give
+is sent as 0x00 and counted as a receive store slip (DROP_COUNT
+``16n + 11``), once for each byte (section 9.3). The latched fill changes
+only at a radio sync word, so nothing restarts during the pause. The fill
+latched at the first sync word after it decides the rest. Below 32 the
+container restarts at its next pointer frame and counts one more slip, is
+sent as AIS-P and returns with N = 1001 (section 9.3). Between 32 and 239
+the generator sends increments, at least four frames apart, until the fill
+is 240 or more.
+
+A modem that loops its transmitted frames back pauses both directions at
+once. A transmit store that passes 480 then restarts its slot, and the far
+end sees pointer 1023 for the container (section 8.2), sends it as AIS-P
+(DROP_COUNT ``16n + 6`` counts once) and restarts it on the new data code
+that follows.
+
 8 Demapper
 ==========
 
