@@ -164,6 +164,41 @@ def test_justifier():
 
 
 # ================================================================
+# Store ring and modem pauses
+# ================================================================
+
+def test_pauses():
+    ring = m.StoreRing()
+    index = 0
+    for _ in range(m.STORE_CENTRE):
+        ring.write(index)
+        index += 1
+    ring.centre()
+    check("centred store", ring.fill() == m.STORE_CENTRE and ring.read() == 0)
+    for _ in range(m.STORE_PLACES - m.STORE_CENTRE + 7):
+        ring.write(index)
+        index += 1
+    check("overfilled store shows its fill", ring.fill() == m.STORE_PLACES + 6)
+    seen = []
+    for _ in range(100):
+        ring.write(index)
+        index += 1
+        seen.append(ring.read())
+    check("lapped store reads 512 on", seen == list(range(1 + 512, 101 + 512)))
+    ring = m.StoreRing()
+    ring.write(1)
+    check("empty store gives nothing", ring.read() == 1 and ring.read() is None)
+
+    check("36.6 us reaches 480", m.transmit_pause(256, 36.6) == (479, "negative", False))
+    check("41.8 us reaches 512", m.transmit_pause(256, 41.8) == (511, "restart", False))
+    check("43 us laps", m.transmit_pause(256, 42.7) == (517, "restart", True))
+    check("a frame's pause is outside the rule", m.transmit_pause(256, 126.0)[1] == "unspecified")
+    check("short receive pause moves the fill", m.receive_pause(256, 20.0) == (0, 134, "increment"))
+    check("long receive pause counts each byte", m.receive_pause(256, 50.0) == (51, 0, "restart"))
+    check("receive slips begin at the fill", m.receive_pause(100, 10.0) == (0, 39, "increment"))
+
+
+# ================================================================
 # Case files
 # ================================================================
 
@@ -191,6 +226,7 @@ def main():
     test_interpreter()
     test_slot_pointer()
     test_justifier()
+    test_pauses()
     test_cases(args.cases)
     failed = sum(1 for _, ok in results if not ok)
     print("%d passed, %d failed" % (len(results) - failed, failed))

@@ -446,3 +446,70 @@ def drop_pointer_bytes(value, new_data=False, adjust=None):
     elif adjust == "decrement":
         word ^= D_MASK
     return word >> 8, word & 0xFF
+
+
+# ================================================================
+# Store ring and modem pauses
+# ================================================================
+
+STORE_PLACES = 512
+COUNT_MODULO = 1024
+FRAME_US = 125.0
+
+
+class StoreRing:
+    """One container's store: 512 byte places, 10-bit write and read counts."""
+
+    def __init__(self):
+        self.places = [None] * STORE_PLACES
+        self.written = 0
+        self.taken = 0
+
+    def fill(self):
+        return (self.written - self.taken) % COUNT_MODULO
+
+    def write(self, value):
+        self.places[self.written % STORE_PLACES] = value
+        self.written = (self.written + 1) % COUNT_MODULO
+
+    def read(self):
+        """The byte last written to the place read, or None when empty."""
+        if self.fill() == 0:
+            return None
+        value = self.places[self.taken % STORE_PLACES]
+        self.taken = (self.taken + 1) % COUNT_MODULO
+        return value
+
+    def centre(self):
+        self.taken = (self.written - STORE_CENTRE) % COUNT_MODULO
+
+
+def pause_bytes(pause_us):
+    """Bytes that one container's side writes or reads during a pause."""
+    return int(pause_us * VC3_BYTES / FRAME_US)
+
+
+def transmit_pause(fill, pause_us):
+    """Fill after a transmit pause and what the slot does at its next overhead.
+
+    The decision is None, "negative", "restart" or "unspecified"; lapped is
+    set when the rest of the paused frame carries bytes 512 on."""
+    after = fill + pause_bytes(pause_us)
+    if after >= COUNT_MODULO:
+        return after, "unspecified", False
+    if after > SLIP_HIGH:
+        return after, "restart", after > STORE_PLACES
+    if after > STORE_CENTRE + JUSTIFY_MARGIN:
+        return after, "negative", False
+    return after, None, False
+
+
+def receive_pause(fill, pause_us):
+    """Receive store slips counted during a pause, the fill left after it and
+    the generator's decision at the next latched fill."""
+    demand = pause_bytes(pause_us)
+    missed = max(0, demand - fill)
+    left = max(0, fill - demand)
+    decision = DropJustifier().decide(left)
+    slips = missed + (1 if decision == "restart" else 0)
+    return slips, left, decision
