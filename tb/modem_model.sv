@@ -39,6 +39,11 @@ module modem_model
   int     profile_edge = -1;
   logic [2:0] profile_value = 3'd0;
 
+  // Pause far beyond the pace rule: no word is taken for this many edges,
+  // and the pace then goes on as if they had not been
+  int     pause_edges = 0;
+  realtime pause_end = 0.0;
+
   typedef struct {
     int frame;
     int kind;
@@ -60,6 +65,8 @@ module modem_model
   int     frames_checked = 0;
   int     jitter_offset = 0;
   logic [15:0] words [MAX_WORDS];
+  realtime word_times [MAX_WORDS];
+  realtime content_times [MAX_WORDS];
   logic [2:0] sampled [16];
   bit     sample_valid [16];
 
@@ -232,6 +239,7 @@ module modem_model
       if (k < 4 || carries_content(k - 4, content, length)) begin
         data[2 * count] = words[k][15:8];
         data[2 * count + 1] = words[k][7:0];
+        content_times[count] = word_times[k];
         count++;
       end else if (words[k] != 16'h0000)
         report::error($sformatf("radio frame %0d: idle word %0d is %04x", frame_number, k, words[k]));
@@ -339,6 +347,8 @@ module modem_model
     if (code == 2'b10)
       justify_negative[n]++;
 
+    check_lap(n, data, overhead, payload, order, slots, code);
+
     // data bytes in order, J1 at the pointer
     index = 0;
     if (code == 2'b10) begin
@@ -355,6 +365,61 @@ module modem_model
       end
       checker_byte(RADIO, n, value, index == pointer);
       index++;
+    end
+  endfunction
+
+  // ================================================================
+  // Transmit store lapped in a pause
+  // ================================================================
+
+  // A pause that overfills the transmit store leaves each of its places
+  // holding the byte written there last, which may be 512 bytes on in the
+  // VC-3 stream from the byte that the slot expects. The bench knows when
+  // each byte was put on the add bus and when each word was taken: a byte
+  // put on the bus after its word was taken cannot be in the slot, and one
+  // put on the bus LAP_MARGIN or more before must be, since it was in the
+  // store before the mapper read its place. Words that waited in the
+  // transmit FIFO through the pause were read before it.
+  localparam int      STORE_PLACES = 512;
+  localparam realtime LAP_MARGIN   = 800.0;
+  localparam realtime LAP_FLUSH    = 30 * 20.0;
+
+  int     lap_frame = -1;
+  int     lap_newer [CONTAINERS];
+
+  function automatic void check_lap(int n, ref byte unsigned data [], input int overhead, input int payload,
+                                    input int order, input int slots, input logic [1:0] code);
+    longint at;
+    if (frame_number != lap_frame || !checker_locked[RADIO][n])
+      return;
+    at = serial_start[n][checker_serial[RADIO][n] % HISTORY_SERIALS] + checker_index[RADIO][n];
+    for (int k = code == 2'b10 ? -1 : 0; k < VC3_BYTES; k++) begin
+      int place;
+      realtime taken_at;
+      byte unsigned value;
+      byte unsigned older;
+      byte unsigned newer;
+      bit put;
+      realtime put_at;
+      if (k == 0 && code == 2'b01)
+        continue;
+      place = k < 0 ? overhead + 3 : payload + k * slots + order;
+      value = data[place];
+      taken_at = content_times[place / 2];
+      older = history_data[n][at % HISTORY_BYTES];
+      newer = history_data[n][(at + STORE_PLACES) % HISTORY_BYTES];
+      put = at + STORE_PLACES < history_count[n];
+      put_at = put ? history_time[n][(at + STORE_PLACES) % HISTORY_BYTES] : taken_at;
+      if (value == newer && value != older)
+        lap_newer[n]++;
+      if (((!put || put_at >= taken_at) && value != older)
+          || (put && taken_at - put_at >= LAP_MARGIN && taken_at - pause_end >= LAP_FLUSH && value != newer)
+          || (value != older && value != newer)) begin
+        report::error($sformatf("radio frame %0d container %0d: data byte %0d is %02x, its store place held %02x, then %02x from %.0f ns before the take",
+                                frame_number, n, k, value, older, newer, taken_at - put_at));
+        return;
+      end
+      at++;
     end
   endfunction
 
@@ -546,6 +611,7 @@ module modem_model
 
   always @(negedge mdm_clk) begin
     bit take;
+    bit paused;
     int t;
 
     edge_index++;
@@ -565,6 +631,14 @@ module modem_model
     if (expect_idle && (tx_data != 16'h0000 || tx_sof))
       report::error($sformatf("transmit word %04x sof %b in reset", tx_data, tx_sof));
 
+    paused = running && aligned && pause_edges > 0;
+    if (paused) begin
+      pause_edges--;
+      period_start++;
+      if (pause_edges == 0)
+        pause_end = $realtime;
+    end
+
     take = 0;
     if (running && !aligned) begin
       take = 1;
@@ -576,7 +650,7 @@ module modem_model
       end
     end
 
-    if (running && aligned) begin
+    if (running && aligned && !paused) begin
       t = int'(edge_index - period_start);
       if (t >= PERIOD_WORDS) begin
         period_start = edge_index;
@@ -620,8 +694,10 @@ module modem_model
     end
 
     if (take && aligned) begin
-      if (taken < MAX_WORDS)
+      if (taken < MAX_WORDS) begin
         words[taken] = tx_data;
+        word_times[taken] = $realtime;
+      end
       if (taken == 1)
         frame_length = profile_length[tx_data[14:12]];
       rx_pending = receive_copy(taken, tx_data);

@@ -174,6 +174,7 @@ package srm_tb_pkg;
   localparam int HISTORY_SERIALS = 128;
 
   byte unsigned history_data [CONTAINERS][HISTORY_BYTES];
+  realtime history_time [CONTAINERS][HISTORY_BYTES];
   longint history_count [CONTAINERS];
   longint serial_start [CONTAINERS][HISTORY_SERIALS];
   int serial_count [CONTAINERS];
@@ -193,6 +194,7 @@ package srm_tb_pkg;
 
   function automatic void history_push(int n, byte unsigned value);
     history_data[n][history_count[n] % HISTORY_BYTES] = value;
+    history_time[n][history_count[n] % HISTORY_BYTES] = $realtime;
     history_count[n]++;
   endfunction
 
