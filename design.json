@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=store +ppm=20",
       "+test=spi",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=pause"
     ]
   },
   "spec": "doc/interface.rst",

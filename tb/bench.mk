@@ -39,7 +39,8 @@ BENCH_RUNS := \
   resets \
   store \
   spi \
-  mbist
+  mbist \
+  pause
 BENCH_ARGS_store := +ppm=20
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/V$(BENCH_TOP)

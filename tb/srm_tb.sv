@@ -1465,6 +1465,94 @@ module srm_tb;
   endtask
 
   // ================================================================
+  // Modem pause beyond the pace rule
+  // ================================================================
+
+  // The modem stops taking words early in a frame, and the add side goes on
+  // filling the transmit stores at 765 bytes per 6,250 words. A pause of
+  // 2,135 words takes each centred store about 5 bytes past its 512 places,
+  // so that the mapper reads the places that the add side is writing, and
+  // the receive stores nearly empty. The rest of that frame carries the
+  // store places as last written, the next frame restarts every slot with
+  // pointer 1023 and one transmit store slip, and both directions then
+  // restart with new data flags and lock again.
+  localparam int PAUSE_WORDS = 2135;
+  localparam int PAUSE_START = 300;
+
+  task automatic run_pause();
+    logic [11:0] set;
+    int none_base [CONTAINERS];
+    int code_base [CONTAINERS];
+    int ais_base [CONTAINERS];
+    int flag_base [CONTAINERS];
+    int frame;
+    int drained;
+    logic [31:0] value;
+
+    power_on();
+    discover_containers();
+    set = all_built();
+    drained = PAUSE_WORDS * VC3_BYTES / PERIOD_WORDS - (256 - 40);
+
+    // counters cleared once the lock-in events are over
+    u_add.wait_frame(3);
+    clear_counters(REG_ADD_COUNT, set, 10, 10);
+    clear_counters(REG_DROP_COUNT, set, 6, 6);
+    clear_counters(REG_DROP_COUNT, set, 11, 11);
+    reg_read_clear(REG_DROP_COUNT + 12'hC1, value);
+    wait_locked(set, 14, "before the pause");
+    allow_hits(12'hFFF, 1'b0);
+    for (int n = 0; n < CONTAINERS; n++) begin
+      none_base[n] = u_modem.none_entries[n];
+      code_base[n] = u_modem.new_data_codes[n];
+      ais_base[n] = u_drop.ais_entries[n];
+      flag_base[n] = u_drop.new_data_flags[n];
+    end
+
+    // early in a frame, after its slot overheads
+    while (u_modem.edge_index - u_modem.period_start != PAUSE_START)
+      #(20.0);
+    allow_hits(set, 1'b1);
+    frame = u_modem.frame_number;
+    u_modem.lap_frame = frame;
+    u_modem.pause_edges = PAUSE_WORDS;
+
+    // AIS-P once the next frame's pointers 1023 are through, and the counts
+    // of both frames, read while the drop side restarts
+    wait_checked(u_modem.frames_checked + 1);
+    wait_us(5.0);
+    for (int n = 0; n < built_containers; n++)
+      if (set[n])
+        reg_expect(REG_DROP_STATUS + 12'(n), 32'h3, 32'h3, $sformatf("pause: container %0d restarting", n));
+    wait_checked(u_modem.frames_checked + 1);
+    for (int n = 0; n < built_containers; n++)
+      if (set[n]) begin
+        if (u_modem.lap_newer[n] == 0)
+          tb_error($sformatf("pause: container %0d carried no byte written after its store overfilled", n));
+        expect_count(REG_ADD_COUNT, 16 * n + 10, 1, 1, $sformatf("pause: container %0d transmit store slips", n));
+        expect_count(REG_DROP_COUNT, 16 * n + 6, 1, 1, $sformatf("pause: container %0d pointer 1023 entries", n));
+        expect_count(REG_DROP_COUNT, 16 * n + 11, 0, drained < 0 ? 0 : drained,
+                     $sformatf("pause: container %0d receive store slips", n));
+      end
+
+    wait_locked(set, 6, "after the pause");
+    allow_hits(set, 1'b0);
+    for (int n = 0; n < built_containers; n++)
+      if (set[n]) begin
+        if (u_modem.none_entries[n] - none_base[n] != 1 || u_modem.new_data_codes[n] - code_base[n] != 1)
+          tb_error($sformatf("pause: container %0d slot with %0d pointer 1023 entries and %0d new data codes", n,
+                             u_modem.none_entries[n] - none_base[n], u_modem.new_data_codes[n] - code_base[n]));
+        if (u_drop.ais_entries[n] - ais_base[n] != 1 || u_drop.new_data_flags[n] - flag_base[n] != 1)
+          tb_error($sformatf("pause: container %0d dropped with %0d AIS-P entries and %0d new data flags", n,
+                             u_drop.ais_entries[n] - ais_base[n], u_drop.new_data_flags[n] - flag_base[n]));
+      end
+    check_fill(set, "after the pause");
+    check_rx_status("after the pause");
+    expect_count(REG_DROP_COUNT, 12'hC1, 0, 0, "pause: radio sync losses");
+    tb_note($sformatf("pause of %0d words: radio frame %0d lapped, containers %03x restarted", PAUSE_WORDS, frame, set));
+  endtask
+
+  // ================================================================
   // MBIST over SPI
   // ================================================================
 
@@ -1590,6 +1678,7 @@ module srm_tb;
       "radio":    run_radio();
       "store":    run_store();
       "mbist":    run_mbist();
+      "pause":    run_pause();
       default:    tb_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
