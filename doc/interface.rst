@@ -463,7 +463,7 @@ is reached after 36.6 us and one of 512 after 41.8 us.
                     frame does not hold for them.
    ===============  ===============================================================
 
-A pause that adds 768 bytes or more (125 us from the centre) takes the fill
+A pause that adds 768 bytes or more (125.5 us from the centre) takes the fill
 past 1,023, and the 10-bit fill then no longer shows how far the store was
 overfilled. Such pauses are outside this specification.
 
