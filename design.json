@@ -70,7 +70,8 @@
       "+test=workload",
       "+test=pointer",
       "+test=radio",
-      "+test=store +ppm=20"
+      "+test=store +ppm=20",
+      "+test=pause"
     ]
   },
   "spec": "doc/interface.rst",

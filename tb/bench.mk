@@ -36,7 +36,8 @@ BENCH_RUNS := \
   workload \
   pointer \
   radio \
-  store
+  store \
+  pause
 BENCH_ARGS_store := +ppm=20
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/V$(BENCH_TOP)
