@@ -70,8 +70,7 @@
       "+test=workload",
       "+test=pointer",
       "+test=radio",
-      "+test=store +ppm=20",
-      "+test=pause"
+      "+test=store +ppm=20"
     ]
   },
   "spec": "doc/interface.rst",

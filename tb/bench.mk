@@ -36,8 +36,7 @@ BENCH_RUNS := \
   workload \
   pointer \
   radio \
-  store \
-  pause
+  store
 BENCH_ARGS_store := +ppm=20
 
 BENCH_BINARY := $(BENCH_BUILD)/obj/V$(BENCH_TOP)

@@ -423,8 +423,9 @@ module srm_tb;
   // Workload run
   // ================================================================
 
-  // Steady state at the top profile, then every reset alone in traffic,
-  // MBIST and the slip sweep, each after the chip has locked again
+  // Steady state at the top profile, then a modem pause, every reset
+  // alone in traffic, MBIST and the slip sweep, each after the chip has
+  // locked again
   task automatic run_workload();
     logic [11:0] set;
     realtime start;
@@ -495,6 +496,7 @@ module srm_tb;
       expect_count(REG_ADD_COUNT, 16 * n + 1, increments, increments, $sformatf("container %0d increments", n));
       expect_count(REG_ADD_COUNT, 16 * n + 2, decrements, decrements, $sformatf("container %0d decrements", n));
     end
+    modem_pause(set);
     soft_resets(set);
     pin_reset(set);
     for (int n = 0; n < built_containers; n++)
@@ -1513,8 +1515,7 @@ module srm_tb;
   localparam int PAUSE_WORDS = 2135;
   localparam int PAUSE_START = 300;
 
-  task automatic run_pause();
-    logic [11:0] set;
+  task automatic modem_pause(logic [11:0] set);
     int none_base [CONTAINERS];
     int code_base [CONTAINERS];
     int ais_base [CONTAINERS];
@@ -1523,16 +1524,11 @@ module srm_tb;
     int drained;
     logic [31:0] value;
 
-    power_on();
-    discover_containers();
-    set = all_built();
     drained = PAUSE_WORDS * VC3_BYTES / PERIOD_WORDS - (256 - 40);
 
-    // counters cleared once the lock-in events are over
-    u_add.wait_frame(3);
-    clear_counters(REG_ADD_COUNT, set, 10, 10);
+    // The store slip counters were read and cleared at zero with the
+    // steady state just before.
     clear_counters(REG_DROP_COUNT, set, 6, 6);
-    clear_counters(REG_DROP_COUNT, set, 11, 11);
     reg_read_clear(REG_DROP_COUNT + 12'hC1, value);
     wait_locked(set, 14, "before the pause");
     allow_hits(12'hFFF, 1'b0);
@@ -1715,7 +1711,6 @@ module srm_tb;
       "pointer":  run_pointer();
       "radio":    run_radio();
       "store":    run_store();
-      "pause":    run_pause();
       default:    tb_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
