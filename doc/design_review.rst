@@ -53,7 +53,7 @@ Bench runs are named by their ``+test=`` argument.
      - High
      - Twelve increments in one frame need 24 RAM cycles within 18.5; a clear-on-read meeting an increment loses or doubles it.
      - 16-entry event queue; read-and-clear is an operation of the same pipeline.
-     - workload (all AU-3s justified in one frame after rst_n, read-and-clear swept around events)
+     - workload (all AU-3s justified in one frame after rst_n); store (read-and-clear swept around add frame slips)
    * - R7
      - High
      - In shift, a scanned reset synchronizer or soft-reset bit asserts a reset mid-shift.

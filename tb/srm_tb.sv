@@ -424,8 +424,7 @@ module srm_tb;
   // ================================================================
 
   // Steady state at the top profile, then a modem pause, every reset
-  // alone in traffic, MBIST and the slip sweep, each after the chip has
-  // locked again
+  // alone in traffic and MBIST, each after the chip has locked again
   task automatic run_workload();
     logic [11:0] set;
     realtime start;
@@ -503,7 +502,6 @@ module srm_tb;
       if (!checker_locked[DROP][n])
         tb_error($sformatf("container %0d not carried on the drop bus before MBIST", n));
     run_mbist();
-    slip_sweep();
   endtask
 
   // ================================================================
@@ -1098,8 +1096,9 @@ module srm_tb;
   endtask
 
   // An interrupt on an add frame slip, then read-and-clear swept across
-  // slip events (R6). The add bus keeps slipping after the sweep, so this
-  // ends the run.
+  // slip events (R6). The transmit stores must be running, since the slips
+  // also drive the mapper's negative justifications. The add bus keeps
+  // slipping after the sweep, so this ends a run.
   task automatic slip_sweep();
     logic [31:0] value;
     longint slips;
@@ -1366,7 +1365,8 @@ module srm_tb;
 
   // Three containers at the top profile with the modem clock off by +ppm
   // (R4), then for one frame each at an even pace below the full rate and
-  // with one container (R1), then containers 6 and 7 join.
+  // with one container (R1), then containers 6 and 7 join. The slip sweep
+  // ends the run with three containers carried.
   task automatic run_store();
     logic [11:0] set;
     logic [11:0] single;
@@ -1406,10 +1406,10 @@ module srm_tb;
     clear_counters(REG_ADD_COUNT, set, 10, 10);
     clear_counters(REG_DROP_COUNT, set, 11, 11);
 
-    // Adjustments over three frames at full pace, fill checked in each.
+    // Adjustments over four frames at full pace, fill checked in each.
     // Profile 3 is sampled at the edge that ends them, so it governs
     // frames N + 2 and N + 3 from that edge (N).
-    frames = 3;
+    frames = 4;
     for (int frame = 0; frame < frames; frame++) begin
       if (frame < frames - 1)
         u_modem.wait_frames(1);
@@ -1472,6 +1472,7 @@ module srm_tb;
     wait_locked(set, 10, "containers 6 and 7 join");
     allow_hits(12'hFFF, 1'b0);
     far_end_check(7);
+    slip_sweep();
   endtask
 
   // Received justifications of a container whose far end the bench plays,
