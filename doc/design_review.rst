@@ -168,7 +168,7 @@ brought the following gaps to light. All but the last are closed.
   17 bytes below its centre. Within the add bus's rules that takes at
   least 17 add-side increments four frames apart (8.5 ms), and with the
   modem clock within its tolerance far longer, so no run reaches it. Line
-  and branch coverage stay at 98.5% and 96.8%.
+  and branch coverage stand at 98.6% and 96.9%.
 
 Checked and holding: die of 2,364 um a side as built from the ring (the
 plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM rows of 1,250 um; 21 pads a side with none for

@@ -166,6 +166,110 @@ run of that commit, built with the same fault in a copy of
 gave 7 one frame before``. The mutant run was not repeated, so 25 of 30
 rests on that check.
 
+Four runs
+=========
+
+The sign-off command counted 42 s for the six runs above, with the
+machine at a load average of about 9, and the modem pause run added
+1.357 ms to them. Five of those seven runs began with the chip's own
+lock-in, so the scenarios that share the workload's configuration now
+follow its steady state in one timeline. After the steady window and its
+counter checks the workload run makes the modem pause, then TEL_RESET,
+MDM_RESET and DP_RESET as the resets run made them, then test mode and
+``rst_n``. The spi run's reset values, the increments of every AU-3 in
+one frame and its register writes follow ``rst_n`` while the chip locks
+again, and MBIST ends the run. The steady window and the payload figure
+are unchanged. The read-and-clear sweep needs running transmit stores,
+because its add frame slips also drive the mapper's negative
+justifications, so it ends the store run. The pointer run reads the
+container count while MBIST clears the counters, which starts its add
+bus one drop frame sooner. The resets, spi and pause runs are gone, and
+the workload run's watchdog is 9 ms.
+
+The simulated time of each run is below. The pause run is the one that
+the modem pause work added, measured on this branch before the fold.
+
+.. table:: Simulated time of each run
+
+   ========  ============  ============
+   Run       Before (ms)   After (ms)
+   ========  ============  ============
+   workload  2.333         6.173
+   pointer   2.643         2.518
+   radio     3.902         3.902
+   resets    3.544         --
+   store     2.422         3.052
+   spi       1.524         --
+   pause     1.357         --
+   Total     17.73         15.65
+   ========  ============  ============
+
+Two other placements were tried and undone. With the sweep just after
+MBIST, where the transmit stores had not restarted, and with three
+full-pace frames in the store run instead of four, branch coverage fell to
+96.313% (836 of 868). The mapper's negative justification went
+unreached::
+
+   rtl/mapper.v:141  mapper  cond_then  used = (just == JUST_NEG) ? 12'd766 : ...
+   rtl/mapper.v:416  mapper  cond_then  just = fill_over ? JUST_NEG : ...
+   rtl/mapper.v:814  mapper  cond_then  ... ((just == JUST_NEG) ? EV_NEG : EV_POS)
+
+Each count below is the sum of the runs' wall times as the sign-off
+command measures them, from
+``signoff run signoff/srm_chip.toml --only design,bench,coverage -j 8``
+(loaded) or ``--only design,bench -j 8`` (quiet), one bench after the
+other. Under load, other jobs kept the machine at a load average of 8 to
+11. The quiet counts came later, at a load average of 2 to 4. Where the
+command printed no note, its count was under 40 s and the figure is the
+sum of the wall times in the run logs.
+
+.. table:: Sign-off counts of the bench
+
+   ===============================  ==========  ==========  ==========
+   Bench                            Simulated   Loaded      Quiet
+   ===============================  ==========  ==========  ==========
+   b6704c0, six runs                16.37 ms    42 s        33.8 s
+   057774f, five runs with pause    16.25 ms    43 s        36.4 s
+   bb1b485, four runs, no pause     15.15 ms    39.4 s      --
+   5a6e640, four runs with pause    15.65 ms    42 s        29.7 s
+   ===============================  ==========  ==========  ==========
+
+On a quiet machine the bench now takes about 30 s with the pause
+included, against about 37 s for the six runs and the pause run apart.
+Under load it still counts 42 s, over the 40 s that the command allows,
+and a single start can move by about 3 s. The simulated time is 15.65 ms,
+where about 12.5 ms would keep the loaded count under 40 s. What remains is one lock-in for each
+configuration that the bench needs (the top profile, the radio run's
+priorities and profiles, the store run's three containers at +20 ppm and
+the pointer case's own bus), the eight whole frames that the
+specification asks of the payload figure, a relock after each reset and
+after the pause, and the SPI time of the counter checks. A further cut
+needs fewer checks or a shorter pointer case, which this work did not
+make.
+
+Coverage and mutants of the four runs
+-------------------------------------
+
+Coverage with ``signoff run signoff/srm_chip.toml --only
+design,bench,coverage -j 8`` on commit 5a6e640 is 98.622% of lines (1,861
+of 1,887) and 96.889% of branches (841 of 868). The fold added the pause,
+which reaches two more lines and one more branch than before.
+
+The mutant check, ``signoff run signoff/srm_chip.toml --only mutants -j
+8`` on the same commit, caught 26 of 30 (bar 26) and 16 of 20 in control
+logic (bar 14), so the mutants row of the pending list is gone. The four
+survivors of the draw over all modules are the drop trace index of
+container 10, which the 9-container build leaves unused, the event
+pipeline's read flag without reset, a 512x32 read enable held low during
+writes, whose output no capture uses, and the receive store's
+``next_state`` test in its prefetch, whose stall the pointer generator
+absorbs. The transmit store's lane mask of the old list is now caught by
+the pause.
+
+Gate-level simulation of the four runs was not made, since this branch
+has no synthesized netlist. The workload run is now 6.2 ms long, against
+a watchdog of 9 ms.
+
 Not done
 ========
 
