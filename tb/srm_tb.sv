@@ -423,6 +423,8 @@ module srm_tb;
   // Workload run
   // ================================================================
 
+  // Steady state at the top profile, then a modem pause, every reset
+  // alone in traffic and MBIST, each after the chip has locked again
   task automatic run_workload();
     logic [11:0] set;
     realtime start;
@@ -493,6 +495,9 @@ module srm_tb;
       expect_count(REG_ADD_COUNT, 16 * n + 1, increments, increments, $sformatf("container %0d increments", n));
       expect_count(REG_ADD_COUNT, 16 * n + 2, decrements, decrements, $sformatf("container %0d decrements", n));
     end
+    modem_pause(set);
+    soft_resets(set);
+    pin_reset(set);
     for (int n = 0; n < built_containers; n++)
       if (!checker_locked[DROP][n])
         tb_error($sformatf("container %0d not carried on the drop bus before MBIST", n));
@@ -504,6 +509,15 @@ module srm_tb;
   // ================================================================
 
   logic [15:0] case_counts [0:9 * CONTAINERS - 1];
+
+  // The far end takes over the received slot of a container whose case
+  // has ended, from the frame given, and twice sends a new data code with
+  // a new pointer, which moves J1 and restarts the drop side. Each restart
+  // comes at the start of a radio frame, 90 us ahead of the next drop
+  // pointer row (run_pointer). The store needs some 42 us for 256 bytes.
+  int restart_container = 2;
+  int restart_frame = 10;
+  bit restart_done = 0;
 
   // the counters of a container whose case has ended
   task automatic check_case_counts(int n);
@@ -537,15 +551,17 @@ module srm_tb;
     if (frames < 8 || frames > 64)
       tb_error($sformatf("pointer case: %0d frames in the case file", frames));
     power_on(1'b0);
-    discover_containers();
-    set = all_built();
-    allow_hits(12'hFFF, 1'b1);
 
     // MBIST zeroes every counter before the add bus starts, in a fraction
-    // of the time that read-and-clears would take
+    // of the time that read-and-clears would take. The container count is
+    // read while it runs, so that the bus can start in the first drop
+    // frame after reset.
     write_control(32'h4);
     reg_write(REG_MBIST, 32'h1);
     write_control(32'h0);
+    discover_containers();
+    set = all_built();
+    allow_hits(12'hFFF, 1'b1);
     polls = 0;
     do begin
       reg_read(REG_MBIST, value);
@@ -663,15 +679,6 @@ module srm_tb;
   // ================================================================
   // Drop restarts on a J1 move, before and after the pointer row
   // ================================================================
-
-  // The far end takes over the received slot of a container whose case
-  // has ended, from the frame given, and twice sends a new data code with
-  // a new pointer, which moves J1 and restarts the drop side. Each restart
-  // comes at the start of a radio frame, 90 us ahead of the next drop
-  // pointer row (run_pointer). The store needs some 42 us for 256 bytes.
-  int restart_container = 2;
-  int restart_frame = 10;
-  bit restart_done = 0;
 
   task automatic restart_phases(int n);
     int deadline;
@@ -833,21 +840,15 @@ module srm_tb;
     u_modem.break_allowed = 1;
   endtask
 
-  // TEL_RESET, MDM_RESET, DP_RESET after two profile changes (R3), and
-  // rst_n, each alone in mid-traffic, with traffic on every port in the
-  // first cycle after it ends (R8, R9)
-  task automatic run_resets();
-    logic [11:0] set;
+  // TEL_RESET, MDM_RESET and DP_RESET after two profile changes (R3),
+  // each alone in mid-traffic, with traffic on every port in the first
+  // cycle after it ends (R8, R9)
+  task automatic soft_resets(logic [11:0] set);
     logic [31:0] before_count;
     logic [31:0] before_trace;
     logic [31:0] value;
     int goal;
-    realtime released;
 
-    power_on();
-    u_modem.profile_value = 3'd7;
-    discover_containers();
-    set = all_built();
     program_profile(6, 6250, built_containers);
     program_profile(5, 6250, built_containers);
     clear_counters(REG_ADD_COUNT, 12'h001, 1, 1);
@@ -933,74 +934,30 @@ module srm_tb;
       tb_error("DP_RESET: drop frame moved");
     wait_locked(set, 12, "after DP_RESET");
     allow_hits(12'hFFF, 1'b0);
+  endtask
+
+  // Test mode, then rst_n in mid-traffic. From the first frame after
+  // rst_n the register port gives its reset values, and every AU-3 is
+  // justified in one pointer frame (R6) while the chip locks again.
+  task automatic pin_reset(logic [11:0] set);
+    logic [31:0] value;
+    logic [11:0] unlisted [12] = '{12'h007, 12'h00F, 12'h018, 12'h01F, 12'h02C, 12'h02F, 12'h03C, 12'h04C,
+                                   12'h050, 12'h0FF, 12'h500, 12'hFFF};
+    realtime released;
+    int j0s;
+    int cycles;
+    int first;
 
     // registers that rst_n must return to their reset values
     reg_write(REG_IRQ_ENABLE, 32'h7F);
     program_profile(3, 5000, 6);
     program_container(5, 1, 9);
 
-    // rst_n
     expect_break();
-    u_drop.enabled = 0;
-    wait_us(3.7);
-    rst_n = 1'b0;
-    #1.0;
-    if (drop_data !== 8'hFF || drop_j0 !== 1'b0)
-      tb_error($sformatf("rst_n: drop bus %02x j0 %b", drop_data, drop_j0));
-    if (mdm_tx_data !== 16'h0000 || mdm_tx_sof !== 1'b0)
-      tb_error($sformatf("rst_n: transmit word %04x sof %b", mdm_tx_data, mdm_tx_sof));
-    if (irq !== 1'b0)
-      tb_error("rst_n: irq high");
-    u_drop.in_reset = 1;
-    u_drop.enabled = 1;
-    u_modem.expect_idle = 1;
-    u_modem.hunt();
-    #(next_add_j0(3200.0) - 1200.0 - $realtime);
-    u_drop.enabled = 0;
-    u_modem.expect_idle = 0;
-    u_modem.profile_value = 3'd7;
-    config_reset();
-    wait_core_rise();
-    rst_n = 1'b1;
-    released = $realtime;
-    u_drop.in_reset = 0;
-    u_drop.lose_frame();
-    u_drop.enabled = 1;
 
-    // First register access at the earliest time after rst_n that the
-    // interface allows, with the shortest spi_cs_n lead. rst_n rose just
-    // after a core_clk edge, the slowest phase for its synchronizer.
-    u_spi.transfer(1'b1, 1'b0, REG_ID, 32'h0, value, 56, released + 2.0 * core_period, 30.0);
-    if (value != 32'h53524D01)
-      tb_error($sformatf("first frame after rst_n: ID reads %08x", value));
-    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID after rst_n");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'h7F, "IRQ_ENABLE after rst_n");
-    reg_expect(REG_CONTROL, 32'h0, 32'h7, "CONTROL after rst_n");
-    reg_expect(REG_PROFILE + 12'd3, {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE_3 after rst_n");
-    reg_expect(REG_CONTAINER + 12'd5, 32'h1, 32'hF1, "CONTAINER_5 after rst_n");
-    wait_locked(set, 12, "after rst_n");
-  endtask
-
-  // ================================================================
-  // SPI registers, counters and interrupts
-  // ================================================================
-
-  task automatic run_spi();
-    logic [11:0] set;
-    logic [31:0] value;
-    logic [11:0] unlisted [12] = '{12'h007, 12'h00F, 12'h018, 12'h01F, 12'h02C, 12'h02F, 12'h03C, 12'h04C,
-                                   12'h050, 12'h0FF, 12'h500, 12'hFFF};
-    longint slips;
-    longint counted;
-    int j0s;
-    int cycles;
-    int first;
-
-    power_on();
-
-    // test mode with rst_n high: every reset comes from the pin, so the
-    // register port answers and the drop bus keeps its frame (R7); a reset
-    // follows, since the synchronizers hold what test mode left
+    // Test mode with rst_n high. Every reset comes from the pin, so the
+    // register port answers and the drop bus keeps its frame (R7). The
+    // rst_n pulse follows, since the synchronizers hold what test mode left.
     test_mode = 1'b1;
     j0s = 0;
     cycles = 0;
@@ -1028,21 +985,48 @@ module srm_tb;
     @(posedge add_clk);
     if (u_drop.j0_misplaced != j0s || cycles >= 10000)
       tb_error($sformatf("test mode: drop J0 moved or lost after test mode fell (%0d add_clk cycles)", cycles));
-    u_drop.lose_frame();
-    u_modem.hunt();
-    power_on();
-    first = u_add.byte_index < 12 ? u_add.frame_count : u_add.frame_count + 1;
 
-    // reset values, the interpreter state before the first pointer word
-    // and the interrupt status before the first container enters NORM
+    // rst_n
+    u_drop.enabled = 0;
+    wait_us(3.7);
+    rst_n = 1'b0;
+    #1.0;
+    if (drop_data !== 8'hFF || drop_j0 !== 1'b0)
+      tb_error($sformatf("rst_n: drop bus %02x j0 %b", drop_data, drop_j0));
+    if (mdm_tx_data !== 16'h0000 || mdm_tx_sof !== 1'b0)
+      tb_error($sformatf("rst_n: transmit word %04x sof %b", mdm_tx_data, mdm_tx_sof));
+    if (irq !== 1'b0)
+      tb_error("rst_n: irq high");
+    u_drop.in_reset = 1;
+    u_drop.enabled = 1;
+    u_modem.expect_idle = 1;
+    u_modem.hunt();
+    #(next_add_j0(3200.0) - 1200.0 - $realtime);
+    u_drop.enabled = 0;
+    u_modem.expect_idle = 0;
+    u_modem.profile_value = 3'd7;
+    config_reset();
+    wait_core_rise();
+    rst_n = 1'b1;
+    released = $realtime;
+    first = u_add.byte_index < 12 ? u_add.frame_count : u_add.frame_count + 1;
+    u_drop.in_reset = 0;
+    u_drop.lose_frame();
+    u_drop.enabled = 1;
+
+    // First register access at the earliest time after rst_n that the
+    // interface allows, with the shortest spi_cs_n lead. rst_n rose just
+    // after a core_clk edge, the slowest phase for its synchronizer.
+    u_spi.transfer(1'b1, 1'b0, REG_ID, 32'h0, value, 56, released + 2.0 * core_period, 30.0);
+    if (value != 32'h53524D01)
+      tb_error($sformatf("first frame after rst_n: ID reads %08x", value));
+
+    // the interpreter state before the first pointer word and the
+    // interrupt status before the first container enters NORM
     reg_expect(REG_ADD_STATUS, 32'h2, 32'h03FF0003, "container 0 in LOP with A = 0 after reset");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7F, "IRQ_STATUS reset");
-    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID");
-    reg_expect(REG_CONTROL, 32'h0, 32'hFFFFFFFF, "CONTROL reset");
-    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE reset");
-    reg_expect(REG_MBIST, 32'h0, 32'h03FF0007, "MBIST reset");
+
     discover_containers(1);
-    set = all_built();
 
     // All AU-3s justified in one pointer frame (R6). The counters are
     // cleared before it, and the requests wait for the fourth frame from
@@ -1050,11 +1034,18 @@ module srm_tb;
     // in NORM.
     clear_counters(REG_ADD_COUNT, set, 1, 1);
     clear_counters(REG_ADD_COUNT, set, 7, 7);
-    for (int p = 0; p < 8; p++)
-      reg_expect(REG_PROFILE + 12'(p), {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE reset");
     u_add.wait_byte(first + 2, ROW_BYTES);
     for (int n = 0; n < CONTAINERS; n++)
       u_add.request_inc[n] = 1;
+
+    // reset values
+    reg_expect(REG_ID, 32'h53524D01, 32'hFFFFFFFF, "ID after rst_n");
+    reg_expect(REG_CONTROL, 32'h0, 32'hFFFFFFFF, "CONTROL after rst_n");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE after rst_n");
+    reg_expect(REG_MBIST, 32'h0, 32'h03FF0007, "MBIST reset");
+    reg_expect(REG_CONTAINER + 12'd5, 32'h1, 32'hF1, "CONTAINER_5 after rst_n");
+    for (int p = 0; p < 8; p++)
+      reg_expect(REG_PROFILE + 12'(p), {12'h0, 4'(built_containers), 3'b000, 13'd6250}, 32'h000F1FFF, "PROFILE reset");
 
     // writes and unlisted addresses
     reg_write(REG_IRQ_ENABLE, 32'h55);
@@ -1101,6 +1092,17 @@ module srm_tb;
       if (value != again)
         tb_error($sformatf("plain reads of a quiet counter give %0d then %0d", value, again));
     end
+    wait_locked(set, 12, "after rst_n");
+  endtask
+
+  // An interrupt on an add frame slip, then read-and-clear swept across
+  // slip events (R6). The transmit stores must be running, since the slips
+  // also drive the mapper's negative justifications. The add bus keeps
+  // slipping after the sweep, so this ends a run.
+  task automatic slip_sweep();
+    logic [31:0] value;
+    longint slips;
+    longint counted;
 
     // interrupt on an add frame slip
     reg_write(REG_IRQ_STATUS, 32'h7F);
@@ -1363,7 +1365,8 @@ module srm_tb;
 
   // Three containers at the top profile with the modem clock off by +ppm
   // (R4), then for one frame each at an even pace below the full rate and
-  // with one container (R1), then containers 6 and 7 join.
+  // with one container (R1), then containers 6 and 7 join. The slip sweep
+  // ends the run with three containers carried.
   task automatic run_store();
     logic [11:0] set;
     logic [11:0] single;
@@ -1469,6 +1472,7 @@ module srm_tb;
     wait_locked(set, 10, "containers 6 and 7 join");
     allow_hits(12'hFFF, 1'b0);
     far_end_check(7);
+    slip_sweep();
   endtask
 
   // Received justifications of a container whose far end the bench plays,
@@ -1498,11 +1502,95 @@ module srm_tb;
   endtask
 
   // ================================================================
+  // Modem pause beyond the pace rule
+  // ================================================================
+
+  // The modem stops taking words early in a frame, and the add side goes on
+  // filling the transmit stores at 765 bytes per 6,250 words. A pause of
+  // 2,135 words takes each centred store about 5 bytes past its 512 places,
+  // so that the mapper reads the places that the add side is writing, and
+  // the receive stores nearly empty. The rest of that frame carries the
+  // store places as last written, the next frame restarts every slot with
+  // pointer 1023 and one transmit store slip, and both directions then
+  // restart with new data flags and lock again.
+  localparam int PAUSE_WORDS = 2135;
+  localparam int PAUSE_START = 300;
+
+  task automatic modem_pause(logic [11:0] set);
+    int none_base [CONTAINERS];
+    int code_base [CONTAINERS];
+    int ais_base [CONTAINERS];
+    int flag_base [CONTAINERS];
+    int frame;
+    int drained;
+    logic [31:0] value;
+
+    drained = PAUSE_WORDS * VC3_BYTES / PERIOD_WORDS - (256 - 40);
+
+    // The store slip counters were read and cleared at zero with the
+    // steady state just before.
+    clear_counters(REG_DROP_COUNT, set, 6, 6);
+    reg_read_clear(REG_DROP_COUNT + 12'hC1, value);
+    wait_locked(set, 14, "before the pause");
+    allow_hits(12'hFFF, 1'b0);
+    for (int n = 0; n < CONTAINERS; n++) begin
+      none_base[n] = u_modem.none_entries[n];
+      code_base[n] = u_modem.new_data_codes[n];
+      ais_base[n] = u_drop.ais_entries[n];
+      flag_base[n] = u_drop.new_data_flags[n];
+    end
+
+    // early in a frame, after its slot overheads
+    while (u_modem.edge_index - u_modem.period_start != PAUSE_START)
+      #(20.0);
+    allow_hits(set, 1'b1);
+    frame = u_modem.frame_number;
+    u_modem.lap_frame = frame;
+    u_modem.pause_edges = PAUSE_WORDS;
+
+    // AIS-P once the next frame's pointers 1023 are through, and the counts
+    // of both frames, read while the drop side restarts
+    wait_checked(u_modem.frames_checked + 1);
+    wait_us(5.0);
+    for (int n = 0; n < built_containers; n++)
+      if (set[n])
+        reg_expect(REG_DROP_STATUS + 12'(n), 32'h3, 32'h3, $sformatf("pause: container %0d restarting", n));
+    wait_checked(u_modem.frames_checked + 1);
+    for (int n = 0; n < built_containers; n++)
+      if (set[n]) begin
+        if (u_modem.lap_newer[n] == 0)
+          tb_error($sformatf("pause: container %0d carried no byte written after its store overfilled", n));
+        expect_count(REG_ADD_COUNT, 16 * n + 10, 1, 1, $sformatf("pause: container %0d transmit store slips", n));
+        expect_count(REG_DROP_COUNT, 16 * n + 6, 1, 1, $sformatf("pause: container %0d pointer 1023 entries", n));
+        expect_count(REG_DROP_COUNT, 16 * n + 11, 0, drained < 0 ? 0 : drained,
+                     $sformatf("pause: container %0d receive store slips", n));
+      end
+
+    wait_locked(set, 6, "after the pause");
+    allow_hits(set, 1'b0);
+    for (int n = 0; n < built_containers; n++)
+      if (set[n]) begin
+        if (u_modem.none_entries[n] - none_base[n] != 1 || u_modem.new_data_codes[n] - code_base[n] != 1)
+          tb_error($sformatf("pause: container %0d slot with %0d pointer 1023 entries and %0d new data codes", n,
+                             u_modem.none_entries[n] - none_base[n], u_modem.new_data_codes[n] - code_base[n]));
+        if (u_drop.ais_entries[n] - ais_base[n] != 1 || u_drop.new_data_flags[n] - flag_base[n] != 1)
+          tb_error($sformatf("pause: container %0d dropped with %0d AIS-P entries and %0d new data flags", n,
+                             u_drop.ais_entries[n] - ais_base[n], u_drop.new_data_flags[n] - flag_base[n]));
+      end
+    check_fill(set, "after the pause");
+    check_rx_status("after the pause");
+    expect_count(REG_DROP_COUNT, 12'hC1, 0, 0, "pause: radio sync losses");
+    tb_note($sformatf("pause of %0d words: radio frame %0d lapped, containers %03x restarted", PAUSE_WORDS, frame, set));
+  endtask
+
+  // ================================================================
   // MBIST over SPI
   // ================================================================
 
-  // MBIST at the end of the workload, with every container carried, so
-  // that AIS-P during DP_RESET replaces live traffic
+  logic [11:0] mbist_zero_counters [8] = '{12'h100, 12'h101, 12'h1BF, 12'h1FF, 12'h200, 12'h2C3, 12'h2FF, 12'h2B7};
+
+  // MBIST after the resets of the workload run, with every container
+  // carried, so that AIS-P during DP_RESET replaces live traffic
   task automatic run_mbist();
     logic [31:0] value;
     int polls;
@@ -1565,11 +1653,11 @@ module srm_tb;
     u_modem.wait_frames(1);
   endtask
 
-  logic [11:0] mbist_zero_counters [8] = '{12'h100, 12'h101, 12'h1BF, 12'h1FF, 12'h200, 12'h2C3, 12'h2FF, 12'h2B7};
-
   // ================================================================
   // Main
   // ================================================================
+
+  int trace_add = -1;
 
   // the bench's CRC against the model's header vectors
   logic [47:0] header_vectors [0:64];
@@ -1590,6 +1678,8 @@ module srm_tb;
     real period;
     $timeformat(-9, 1, " ns", 14);
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "workload")
+      watchdog_ns = 9.0e6;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ppm=%f", ppm));
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -1620,8 +1710,6 @@ module srm_tb;
     case (test_name)
       "workload": run_workload();
       "pointer":  run_pointer();
-      "resets":   run_resets();
-      "spi":      run_spi();
       "radio":    run_radio();
       "store":    run_store();
       default:    tb_error($sformatf("no run named %s", test_name));
@@ -1630,8 +1718,6 @@ module srm_tb;
   end
 
   // ADD_STATUS of one container at every add frame, for debugging
-  int trace_add = -1;
-
   initial begin
     logic [31:0] value;
     #1;
@@ -1646,7 +1732,8 @@ module srm_tb;
 
   // watchdog on simulated time
   initial begin
-    #(watchdog_ns);
+    #1.0;
+    #(watchdog_ns - 1.0);
     tb_error("watchdog: the run did not finish");
     finish_run();
   end
