@@ -94,6 +94,16 @@ Bench runs are named by their ``+test=`` argument.
      - The 10 pF board load was applied to every pad, but the specification gives it for the modem pins. Every tri-state pad of the kit has delay tables that end at 10 pF, so ``spi_miso`` saw 10.35 pF and its timing was extrapolated in every mode and corner.
      - ``spi_miso`` drives the SPI host's own line at an 8 pF board load; the other pins keep 10 pF (interface specification, section 1). The tri-state pad stays.
      - The sign-off command's electrical and sdc checks, with ``set_load 8.0`` on ``spi_miso`` in the port constraints
+   * - R15
+     - Medium
+     - Two mutants survived because no run made the modem break the 8-word pace rule, so the stores' slip paths were reached by no test, and the specification did not say what a carried container shows when the modem pauses too long.
+     - Interface specification section 7.3 states the behaviour for pauses up to a fill of 1,023 bytes (125.5 us from the centre): transmit stores past 480 restart their slot with one slip and pointer 1023, receive stores count one slip for each missing byte and restart below a fill of 32, with no radio word lost. The reference model carries it.
+     - workload (the modem holds ``mdm_tx_en`` and ``mdm_rx_en`` low for 2,135 words, 42.7 us: each paused frame's bytes against the store ring, one transmit slip and one pointer-1023 entry per container, receive slips within bound, AIS-P and N = 1001 on the drop bus, relock); the transmit-store lane mask mutant is caught, the receive-store prefetch mutant is not (below)
+   * - R16
+     - Medium
+     - The drop checker's check of more than 765 bytes between J1 bytes could never fire, and the mbist run's AIS-P check carried no container, so both passed without the function they check.
+     - Each check was made able to fail and was seen to fail once on a planted fault (list below; runs/bench_gaps.rst gives the commands and the failing lines).
+     - workload and every drop-side run (J1 spacing); workload (MBIST under DP_RESET with every carried container as AIS-P)
    * - S1
      - High
      - The header position depended on the profile and slot map that it carries, so a profile change hit every kept container.
@@ -169,6 +179,39 @@ brought the following gaps to light. All but the last are closed.
   least 17 add-side increments four frames apart (8.5 ms), and with the
   modem clock within its tolerance far longer, so no run reaches it. Line
   and branch coverage stand at 98.6% and 96.9%.
+
+The bench's four runs simulate 15.65 ms. The sign-off command counted
+29.7 s for them on a quiet machine and 42 s on a loaded one, so the 40 s
+aim holds only on a quiet machine. The time left is one lock-in for each
+configuration that a run needs, the eight-frame payload window and the
+relocks after each reset and the pause; a further cut would drop checks.
+
+The modem pause of R15 leaves these weaknesses, found while writing its
+check and not closed:
+
+* Its catch of the transmit-store lane mask mutant rests on one store
+  event in the paused frame. With other pause lengths and start points the
+  mutant was caught in about a third of the trials, while the design
+  passed in every one.
+* The receive-store prefetch mutant survives. It drops the prefetch of the
+  next word, so the store fetches that word again after each drain, within
+  3 to about 10 cycles; the pointer generator reads a container at most
+  once in 12 byte positions, so the refetch always ends in time and no
+  byte at the pins changes (the mutant's drop bus in the pause case equals
+  the design's in all 104,644 bytes).
+* A pause that overfills a transmit store by 768 bytes or more (125.5 us
+  from the centre) wraps its 10-bit fill, and pauses of about 131 to 204 us
+  lose 1,024 bytes of a slot without a transmit slip being counted. Section
+  7.3 of the interface specification leaves such pauses out; the RTL is
+  unchanged.
+* With twelve containers, a long receive pause sends one slip event for
+  each missing byte, about 55 events per us with nine. That may overflow
+  the 16-entry event queue, lose slip counts and set IRQ_STATUS bit 6.
+  Twelve is not built or tested, and the nine-container pause case only
+  bounds the receive slips (0 to 45), so a lost count there would pass.
+* The pause check's overrun margin is about 5 bytes at the bench's clock
+  phases; gate-level runs with other phases were not tried beyond the
+  sign-off command's own netlist runs.
 
 Checked and holding: die of 2,364 um a side as built from the ring (the
 plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM
