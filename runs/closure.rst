@@ -82,3 +82,23 @@ from ``--only slack,electrical,ir,routing,clocks`` and the own ``ir``,
 The message of commit 521fe92 gives 156 tracks on 122 edges for run 6.
 Those figures came from a build folder left by an earlier trial, not from
 run 6; the figures above are run 8's, read from its own reports.
+
+Run 11
+======
+
+Run 11 is ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of
+commit b6704c0, the layout of run 10 with the bench before the modem pause
+run, with an empty HOME, 8 layout threads and 8 sign-off jobs. It rebuilt
+run 10's GDS shape for shape and gave SIGNOFF OPEN: 28 checks passed,
+DRC with the extra rules and LVS among them, and the mutants stood open at
+25 of 30, as the pending list of that commit said. Every own check and
+every test on a bad input passed.
+
+Later commits fold the resets, SPI and modem pause scenarios into the
+workload run, which then runs 6.17 ms, so the sign-off command's power,
+taken over the whole run, fell from 89.18 to 84.45 mW. The configuration
+now gives the workload's steady window (its ``steady_from_ns`` and
+``steady_to_ns`` figures) as the power window, which reads 93.51 mW with
+the pads. runs/signoff.csv holds run 11's figures, with the power and
+bench figures of ``signoff run --only power,bench --record`` on the bench
+of commit 5a6e640 and run 11's layout.

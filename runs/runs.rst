@@ -26,10 +26,17 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    6    9449b7a     make signoff         +0.454 (S)   0.000      +0.060 (S)   149 tracks  0 (S)     46,516     first_full_pass
    7    82ae7f5     make signoff         +0.454 (S)   0.000      +0.060 (S)   149 tracks  0 (S)     46,516     handoff_and_bench
    8    3dc923d     make signoff         +0.454 (S)   0.000      +0.060 (S)   149 tracks  0 (S)     46,516     handoff_and_bench
+   9    (trial)     GDS, sealed          +0.563 (S)   0.000      +0.074 (S)   1 track     0         46,729     closure
+   10   521fe92     GDS, sealed          +0.566 (S)   0.000      +0.079 (S)   0           0         47,180     closure
+   11   b6704c0     make signoff         +0.566 (S)   0.000      +0.079 (S)   0           0 (S)     47,180     closure
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
-in every mode; the others are the flow's final report. The DRC column of
+in every mode; the others are the flow's final report. The overflow column
+gives the global route's first routes up to run 8 and the count before
+detailed routing from run 9 on (81 tracks for run 8). Run 9 is commit
+521fe92 without its narrower rail stacks and hold margin, run in a scratch
+checkout. The DRC column of
 run 4 names the fault that the kit's deck found (fill off the drawing
 grid). runs/signoff.csv holds the main figures of run 8, written by the
 sign-off command's ``--record`` option (``make signoff

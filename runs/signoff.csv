@@ -3,17 +3,17 @@ srm_chip,bench_containers,9
 srm_chip,bench_payload_mbps,440.64
 srm_chip,bench_steady_from_ns,677902
 srm_chip,bench_steady_to_ns,1.7509e+06
-srm_chip,cell_area_um2,830832
+srm_chip,cell_area_um2,837333
 srm_chip,container_payload_mbps,48.96
 srm_chip,core_area_um2,2.70323e+06
 srm_chip,die_area_um2,5.5885e+06
-srm_chip,excepted_endpoints,16053
+srm_chip,excepted_endpoints,16055
 srm_chip,exceptions,24
-srm_chip,hold_slack_ns,0.059582
+srm_chip,hold_slack_ns,0.079483
 srm_chip,max_delays_ns,8
 srm_chip,period_ns,8.333
-srm_chip,power_mw,90.3843
-srm_chip,setup_slack_ns,0.454118
-srm_chip,synth_cells,38380
-srm_chip,timed_endpoints,70869
-srm_chip,wire_length_um,2.81893e+06
+srm_chip,power_mw,93.5122
+srm_chip,setup_slack_ns,0.565648
+srm_chip,synth_cells,38413
+srm_chip,timed_endpoints,70870
+srm_chip,wire_length_um,2.7803e+06
