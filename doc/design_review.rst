@@ -83,12 +83,12 @@ Bench runs are named by their ``+test=`` argument.
      - Medium
      - The modem output budget left out clock to Q; a balanced tree exceeds the 1.2 ns left.
      - The transmit registers get their own short mdm_clk branch.
-     - Clock script on run 6: transmit registers at 0.861 to 0.973 ns against 1.459 to 1.678 ns for the rest of the tree; sign-off slack met in every mode (+0.454 ns worst); their core and scan loads sit behind a buffer so that hold repair stays off the pad path
+     - Clock script on run 11: transmit registers at 0.823 to 0.910 ns against 1.735 to 1.826 ns for the other mdm_clk sinks; sign-off slack met in every mode (+0.566 ns worst); their core and scan loads sit behind a buffer so that hold repair stays off the pad path
    * - R13
      - Low
      - IR drop and current density could not be judged without a power figure.
      - The grid is first sized for 150 mW and resized from the workload's power: 44.7 mW measured, straps moved from a 90 um to a 180 um pitch.
-     - IR, EM and trunk-current scripts on run 6 with the workload's activity (43.94 mW): drop 1.351% and 1.311% at 1.25 times, current density 20.2% and trunks 10.5% of the LEF limit; sign-off IR 0.52% at the workload
+     - IR, EM and trunk-current scripts on run 11 with the workload's steady activity (44.28 mW in the core): drop 1.683% and 1.078% at 1.25 times, current density and trunk current within 50% of the LEF limit everywhere; sign-off IR 0.60% at the workload
    * - R14
      - Medium
      - The 10 pF board load was applied to every pad, but the specification gives it for the modem pins. Every tri-state pad of the kit has delay tables that end at 10 pF, so ``spi_miso`` saw 10.35 pF and its timing was extrapolated in every mode and corner.
