@@ -80,7 +80,7 @@ signoff: final picture-final
 	{ echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)"; echo; \
 	  printf '%-24s %s\n' signoff "$${verdict:-SIGNOFF ERROR (no verdict)}"; } > $(SIGNOFF_SUMMARY); \
 	failed=0; \
-	case "$$verdict" in "SIGNOFF PASS") ;; *) failed=1 ;; esac; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
 	for check in $(OWN_CHECKS) $(OWN_TESTS); do \
 	  echo "==== $$check"; \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
