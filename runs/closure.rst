@@ -89,7 +89,8 @@ Run 11
 Run 11 is ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of
 commit b6704c0, the layout of run 10 with the bench before the modem pause
 run, with an empty HOME, 8 layout threads and 8 sign-off jobs. It rebuilt
-run 10's GDS shape for shape and gave SIGNOFF OPEN: 28 checks passed,
+run 10's layout, with the same slacks, cell count and 1,590,967 shapes of
+fill and seal, and gave SIGNOFF OPEN: 28 checks passed,
 DRC with the extra rules and LVS among them, and the mutants stood open at
 25 of 30, as the pending list of that commit said. Every own check and
 every test on a bad input passed.

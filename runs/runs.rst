@@ -29,6 +29,8 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    9    (trial)     GDS, sealed          +0.563 (S)   0.000      +0.074 (S)   1 track     0         46,729     closure
    10   521fe92     GDS, sealed          +0.566 (S)   0.000      +0.079 (S)   0           0         47,180     closure
    11   b6704c0     make signoff         +0.566 (S)   0.000      +0.079 (S)   0           0 (S)     47,180     closure
+   12   5e6bedf     make signoff         +0.566 (S)   0.000      +0.079 (S)   0           0 (S)     47,180     release_1_0
+   13   5e6bedf     signoff --release    +0.566 (S)   0.000      +0.079 (S)   0           0 (S)     47,180     release_1_0
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -38,6 +40,8 @@ detailed routing from run 9 on (81 tracks for run 8). Run 9 is commit
 521fe92 without its narrower rail stacks and hold margin, run in a scratch
 checkout. The DRC column of
 run 4 names the fault that the kit's deck found (fill off the drawing
-grid). runs/signoff.csv holds the main figures of run 8, written by the
+grid). runs/signoff.csv holds the main figures of run 11, written by the
 sign-off command's ``--record`` option (``make signoff
-SIGNOFF_RECORD=--record``).
+SIGNOFF_RECORD=--record``), with its power and bench figures renewed by
+``signoff run --only power,bench --record`` on the bench of release 1.0;
+runs 12 and 13 matched all 20 within 2%.

@@ -15,19 +15,19 @@ built with `CONTAINERS = 9` (runs/containers.rst gives the reason).
 
 ## Status
 
-Release 1.0 is made from the commit that carries this text, once `make
-signoff` and `signoff run signoff/srm_chip.toml --release` on a clean
-checkout of it both pass; runs/runs.rst and the release section below
-name the result. Until then the figures below come from run 11, `make
-signoff` on a clean checkout of commit b6704c0 (runs/closure.rst). Run
-11 built the layout of this commit: no layout input changed after it. It
-ran the sign-off command whole, in the `func`, `shift` and `mbist` modes
-at the slow, typical and fast corners with extracted parasitics, and gave
-SIGNOFF OPEN: 28 checks passed, DRC with the extra rules and LVS among
-them, and only the mutants stood open, as they do for the bench of that
-commit. The bench of this commit, with the modem pause run of review
-finding R15, catches 26 of 30 mutants, and signoff/pending is empty.
-Every own check and its test on a bad input passed in run 11.
+**Release 1.0 is signed off**: tag `v1.0`, commit 5e6bedf. On clean
+checkouts of that commit, `make signoff` (run 12) and `signoff run
+signoff/srm_chip.toml --release` (run 13) each built the sealed and filled
+GDS from scratch and gave SIGNOFF PASS, 30 checks passed, in the `func`,
+`shift` and `mbist` modes at the slow, typical and fast corners with
+extracted parasitics; run 12 ran DRC with the kit's extra rules too, and
+every own check and its test on a bad input passed there.
+signoff/pending is empty. The figures below come from run 12, and run 13
+gave the same; runs/release_1_0.rst records both. One fault of the
+project's own was found in run 12: `make signoff` exited with status 1
+although its verdict and every own check passed, because the target took
+only a bare "SIGNOFF PASS" as a pass. The commit after 5e6bedf mends the
+match; `make signoff` was not run again on it.
 
 The RTL is frozen from commit 11a846f (doc/plan.rst, section 10). A later
 RTL change needs a reason from a report, a review finding or a failing
@@ -38,31 +38,31 @@ results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 11 |
-| Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 11 |
-| core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 11, clock script |
-| core_clk skew | <= 0.6 ns | 0.380 ns | 11, clock script |
-| Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 11, clock script |
-| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 11 |
-| Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 11 |
-| Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 11 |
-| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 11 |
-| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 11, bench `+test=workload` |
+| Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 |
+| Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 |
+| core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script |
+| core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script |
+| Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script |
+| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 |
+| Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 |
+| Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 |
+| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 |
+| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 12, bench `+test=workload` |
 | Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst |
-| Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 11 |
-| Utilization | at most the placement density, 62% | 56.0% | 11 |
-| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | sign-off command, `--only power,bench` on this commit's bench and run 11's layout |
-| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.60% at 1.0 x (limit 1.6%) | 11 |
-| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 11 |
-| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 11 |
-| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 11, scan shift simulation |
-| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 11, four-state |
-| MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 11, mbist-fault |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | bench of 5a6e640 |
-| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | bench of 5a6e640 |
-| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted 29.7 s on a quiet machine and **41 to 44 s on a loaded one** | runs/bench_gaps.rst |
-| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 11, handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in run 11 (mutants, with the bench before the pause run) | 11 |
+| Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 12 |
+| Utilization | at most the placement density, 62% | 56.0% | 12 |
+| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 |
+| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.62% at 1.0 x (limit 1.6%) | 12 |
+| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 |
+| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 |
+| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation |
+| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state |
+| MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 |
+| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 |
+| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst |
+| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 |
 
 The power figures rest on the workload's activity, simulated without cell
 delays, so glitch power is left out; the IR and EM reports give the load
@@ -73,6 +73,33 @@ design review lists one gap in the bench that is still open, a mapper
 branch that no run within the specified clock tolerances reaches, and the
 weaknesses of the modem pause check. SRAM figures rest on the kit's
 Liberty views.
+
+## Release 1.0
+
+| Item | |
+|---|---|
+| Version | 1.0, tag `v1.0` |
+| Commit | 5e6bedf |
+| Signed off | the sealed, filled GDS of `srm_chip` built from that commit with `CONTAINERS = 9`: SIGNOFF PASS in `make signoff` (run 12, DRC with the extra rules) and in `signoff run signoff/srm_chip.toml --release` (run 13), every own check and its test passing |
+| Hand-off | `make handoff`: GDS, LEF abstract, netlist, SPEF at the maximum, nominal and minimum RC corners, Liberty at the slow, typical and fast corners, the pad table, and the IR, current-density and clock-trunk reports at 1.25 times peak; the SDC of each mode in constraints/; doc/integration.rst describes them |
+| Open | none in signoff/pending |
+
+Left outside the sign-off, and written down where named:
+
+- `make signoff` on 5e6bedf exits with status 1 after a passing run; the
+  next commit mends the verdict match (runs/release_1_0.rst).
+- The bench's runs take over 40 s by the sign-off command's count on a
+  loaded machine (41 s in run 12).
+- The mapper's prediction for slot pointer 764 after a positive
+  justification is reached by no run, and the modem pause check has the
+  weaknesses that the design review lists.
+- Glitch power is left out of the power, IR and EM figures; the IR
+  report leaves 10 mW of margin for it at 1.25 times peak.
+- The chip carries nine containers of the specification's twelve
+  (runs/containers.rst); the peak power is the nine-container figure.
+- The I/O supply, simultaneous switching, dynamic IR drop and timing
+  models of the `shift` and `mbist` modes were not analysed
+  (doc/integration.rst, section 8).
 
 ## Using it
 
@@ -109,6 +136,6 @@ synthesis, layout, simulation and equivalence tools named in tools/
 - doc/integration.rst: notes for chip integration.
 - runs/runs.rst: the table of layout runs, with a record of each;
   runs/signoff.csv holds the main sign-off figures of run 11, with the
-  power and bench figures of the bench of this commit (``--record`` with
-  ``--only power,bench``).
+  power and bench figures of release 1.0's bench (`--record` with
+  `--only power,bench`); runs 12 and 13 matched them.
 - signoff/pending: what is not met yet, with its figure.
