@@ -181,8 +181,9 @@ brought the following gaps to light. All but the last are closed.
   and branch coverage stand at 98.6% and 96.9%.
 
 The bench's four runs simulate 15.65 ms. The sign-off command counted
-29.7 s for them on a quiet machine and 42 s on a loaded one, so the 40 s
-aim holds only on a quiet machine. The time left is one lock-in for each
+29.7 s for them on a quiet machine, under 40 s in release run 13 and 41 s
+in release run 12, with other runs on the machine, so the 40 s aim holds
+only while the machine is not loaded. The time left is one lock-in for each
 configuration that a run needs, the eight-frame payload window and the
 relocks after each reset and the pause; a further cut would drop checks.
 
