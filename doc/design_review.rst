@@ -214,6 +214,14 @@ check and not closed:
   phases; gate-level runs with other phases were not tried beyond the
   sign-off command's own netlist runs.
 
+The mutant check itself varies from run to run in one place. The lost
+reset of MBIST's ``check_value`` pipeline (mutant 14) changes nothing, as
+its stages refill before ``check_valid`` lets them count, and the sign-off
+command proved it so in seven of eight runs of this bench. In the eighth,
+a CI dry run of commit 0b4c641, the proof stayed undecided, the mutant
+counted as a survivor, and the check failed at 25 of 30. A CI run can so
+fail on the same commit that passed before.
+
 Checked and holding: die of 2,364 um a side as built from the ring (the
 plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM
 rows of 1,250 um; 21 pads a side with none for supply on the east; the
