@@ -11,6 +11,7 @@ include tools/sim.mk
 include tests/mbist_fault/mbist_fault.mk
 include scripts/dft/dft.mk
 include scripts/power/power.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/srm_chip.toml
 SIGNOFF_JOBS   ?= 12
