@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------
+# srm_chip_eco.toml  Sign-off configuration of release 1.1
+# ----------------------------------------------------------------
+# Release 1.1 is a functional ECO on release 1.0's routed layout: the
+# patched RTL's changed logic, placed in free sites with no cell of 1.0
+# moved, and routed incrementally (doc/plan.rst, section 11).
+
+include = ["signoff/srm_chip.limits.toml", "signoff/srm_chip_common.toml"]
+name    = "srm_chip-eco"
+design  = "build/eco/design.json"
+
+# The patched RTL synthesized as release 1.0's was; equivalence compares
+# the ECO's layout with it
+[files]
+synth = "build/eco/synth/srm_chip.v"
+def   = "build/flow/results/ihp-sg13g2/srm_chip/eco/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/srm_chip/eco/6_final.gds"
+
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
+
+# Release 1.0's routed layout stays as it was, but for the new cells
+# and their wires
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/srm_chip/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "filler cells are taken out where the new cells go, and the new flops join the core_clk tree at the leaf nets of their neighbours"
+
+# ECO size, estimated before the first run
+[[goal]]
+figure = "cells_moved"
+max    = 0
