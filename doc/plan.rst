@@ -318,3 +318,32 @@ reset by synthesis. After the freeze an RTL change needs a reason from a
 report, a review finding or a failing test, and its commit names that
 reason. Testbench, constraint and layout changes are not bound by the
 freeze, but each is judged again by the sign-off run.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the transmit store's overrun mark (interface specification,
+section 7.3) to release 1.0, which stays the signed-off base and stays
+buildable from its own files. The change and its bench cases are one patch,
+``eco/srm_1_1.patch``, which the build applies to a copy of the RTL and the
+bench. Release 1.1 is a functional ECO on release 1.0's routed layout:
+
+1. The patched RTL is synthesized with release 1.0's script and settings.
+2. The new and changed registers' fan-in cones are taken from that netlist
+   into the routed database. Gates that then drive nothing are removed.
+3. The new cells go into free sites, where filler cells are taken out. No
+   cell of release 1.0 moves. Each new flop is a scan flop on a chain next
+   to a neighbour of its clock, and joins its neighbour's clock and reset
+   nets.
+4. The touched nets are routed incrementally. Fill, seal ring and metal
+   fill follow as for release 1.0.
+
+Release 1.1 has its own sign-off configuration over the same locked limits.
+Its frozen table keeps the ports, pins, pin order, outline, placement and
+clock tree of release 1.0's layout, less the fillers taken out and the new
+clock sinks. Equivalence compares the ECO's netlist with the resynthesized
+patched RTL. The bench, coverage and mutants run on the patched copy.
+
+If the ECO cannot close with no cell of release 1.0 moved, each attempt is
+recorded. After three, release 1.1 is made by a full layout run of the
+patched RTL instead.
