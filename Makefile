@@ -14,6 +14,7 @@ include scripts/power/power.mk
 include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/srm_chip.toml
+ECO_SIGNOFF_CONFIG := signoff/srm_chip_eco.toml
 SIGNOFF_JOBS   ?= 12
 CI_STEPS       := ci-function ci-flow ci-early
 
@@ -62,36 +63,74 @@ ci:
 # ================================================================
 # Sign-off
 # ================================================================
-# The command judges the final layout in every mode and corner. The own
-# checks cover what it does not measure, and each is followed by its
-# test on a bad input. Every step runs even when an earlier one fails,
-# and the table in the summary closes the log. SIGNOFF_RECORD=--record
-# writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT     := build/signoff/srm_chip
+# make signoff builds and signs off release 1.0 from scratch, then
+# release 1.1, the ECO on 1.0's routed layout, with its own
+# configuration. For each, the command judges the final layout in every
+# mode and corner, and the own checks cover what it does not measure,
+# each followed by its test on a bad input; the worst path of each mode
+# is taken from the command's timing reports. Every step runs even when
+# an earlier one fails, and the summary of both releases closes the log.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD  ?=
 SIGNOFF_SUMMARY := build/signoff/summary.rpt
 OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
-signoff: final picture-final
-	@mkdir -p build/signoff/own
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) 2>&1 \
-	  | tee build/signoff/srm_chip.log; \
-	verdict=$$(grep -E '^SIGNOFF ' build/signoff/srm_chip.log | tail -1); \
-	{ echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)"; echo; \
-	  printf '%-24s %s\n' signoff "$${verdict:-SIGNOFF ERROR (no verdict)}"; } > $(SIGNOFF_SUMMARY); \
+# $(call signoff_release,LABEL,CONFIG,MAKE_VARS): the command, the worst
+# paths and the own checks of one release; the summary gets a section
+# and build/signoff/LABEL.failed the count of failures
+define signoff_release
+	@mkdir -p build/signoff/$(1)-own
+	@signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) 2>&1 \
+	  | tee build/signoff/$(1).log; \
+	verdict=$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -1); \
+	{ echo; echo "release $(1): $(2)"; \
+	  printf '%-24s %s\n' signoff "$${verdict:-SIGNOFF ERROR (no verdict)}"; } >> $(SIGNOFF_SUMMARY); \
 	failed=0; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
+	if python3 scripts/worst_paths.py build/signoff/$(1) --title "Worst paths, release $(1)" \
+	     > build/signoff/$(1)-worst_paths.rst 2> build/signoff/$(1)-own/worst-paths.log; then \
+	  printf '%-24s %s\n' worst-paths "PASS build/signoff/$(1)-worst_paths.rst" >> $(SIGNOFF_SUMMARY); \
+	else \
+	  failed=$$((failed + 1)); \
+	  printf '%-24s %s %s\n' worst-paths FAIL "$$(tail -1 build/signoff/$(1)-own/worst-paths.log)" >> $(SIGNOFF_SUMMARY); \
+	fi; \
 	for check in $(OWN_CHECKS) $(OWN_TESTS); do \
-	  echo "==== $$check"; \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
+	  echo "==== $(1) $$check"; \
+	  if $(MAKE) --no-print-directory $(3) $$check > build/signoff/$(1)-own/$$check.log 2>&1; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	  fi; \
-	  tail -3 build/signoff/own/$$check.log; \
-	  printf '%-24s %s %s\n' $$check $$result "$$(grep -v '^make' build/signoff/own/$$check.log | tail -1)" \
+	  tail -3 build/signoff/$(1)-own/$$check.log; \
+	  printf '%-24s %s %s\n' $$check $$result "$$(grep -v '^make' build/signoff/$(1)-own/$$check.log | tail -1)" \
 	    >> $(SIGNOFF_SUMMARY); \
 	done; \
-	echo; cat $(SIGNOFF_SUMMARY); \
+	echo $$failed > build/signoff/$(1).failed
+endef
+
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-summary
+
+signoff:
+	@mkdir -p build/signoff
+	@echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
+	@rm -f build/signoff/1.0.failed build/signoff/1.1.failed
+	-@$(MAKE) --no-print-directory signoff-1.0
+	-@$(MAKE) --no-print-directory signoff-1.1
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-1.0: final picture-final
+	$(call signoff_release,1.0,$(SIGNOFF_CONFIG),)
+
+signoff-1.1: eco eco-picture
+	$(call signoff_release,1.1,$(ECO_SIGNOFF_CONFIG),$(ECO_OWN_VARS))
+
+# Both releases must pass; a release that did not run counts as failed
+signoff-summary:
+	@echo; cat $(SIGNOFF_SUMMARY); failed=0; \
+	for release in 1.0 1.1; do \
+	  count=$$(cat build/signoff/$$release.failed 2>/dev/null || echo missing); \
+	  echo "release $$release: $$count failed"; \
+	  [ "$$count" = 0 ] || failed=1; \
+	done; \
 	[ $$failed -eq 0 ]
