@@ -98,7 +98,7 @@ index 2806e7e..70020d2 100644
    assign info_j1_dist = out_j1_dist;
  
 diff --git a/rtl/srm_core.v b/rtl/srm_core.v
-index 620818d..e823fc3 100644
+index 620818d..278e5aa 100644
 --- a/rtl/srm_core.v
 +++ b/rtl/srm_core.v
 @@ -195,7 +195,8 @@ module srm_core #(
@@ -109,5 +109,15 @@ index 620818d..e823fc3 100644
 +    .FILL_LATCH (0),
 +    .OVERRUN    (1)
    ) u_tx_store (
+     .clk               (core_clk),
+     .rst_n             (dp_rst_n),
+@@ -449,7 +450,8 @@ module srm_core #(
+   wire [95:0]  rx_ram_dout;
+ 
+   elastic_store #(
+-    .NC (CONTAINERS)
++    .NC      (CONTAINERS),
++    .OVERRUN (1)
+   ) u_rx_store (
      .clk               (core_clk),
      .rst_n             (dp_rst_n),
