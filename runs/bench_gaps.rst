@@ -270,6 +270,78 @@ Gate-level simulation of the four runs was not made, since this branch
 has no synthesized netlist. The workload run is now 6.2 ms long, against
 a watchdog of 9 ms.
 
+Survivors of release 1.1
+========================
+
+On the release 1.1 copy the mutant check caught 26 of 30 (bar 26) and 16
+of 20 in control logic. Each of the four survivors of the draw over all
+modules was planted by hand in a copy of the patched RTL, behind a
+plusarg, and the four runs were repeated with the sign-off command's build
+options and start values (``+verilator+rand+reset+1``). A signature of
+every output pin, taken at every ``core_clk`` and ``add_clk`` edge, was
+compared with the design's. Every run passed, and the table gives the
+comparison.
+
+.. table:: Survivors planted in a copy of release 1.1
+
+   ======  ==============================================  ================================
+   Mutant  Change                                          Pins against the design
+   ======  ==============================================  ================================
+   3       Drop trace index of container 10 never moves    Equal in all four runs
+   9       ``s0_read`` of the add counters without reset   Equal in all four runs
+   13      ``u_rx_ram1`` also reads on every write         Equal in all four runs
+   25      Receive store container 7 without prefetch      Four drop bytes differ in
+                                                           workload, in test mode
+   ======  ==============================================  ================================
+
+Mutant 9 changes no output in any cycle. The flag moves on only as
+``s1_read`` and ``s2_read``, and ``s2_read`` acts only together with
+``s2_valid`` (the write register, ``rd_ack``, ``rd_data`` and the
+write-back all need both). The counters are reset by ``rst_n`` alone,
+through the core synchronizer, which holds the reset for at least two
+``core_clk`` edges. At each of them ``s0_read`` takes ``issue_read``, which
+is 0 while ``read_pending`` is in reset, so from the first edge in reset
+the mutant's flag equals the design's. A pulse of ``rst_n`` in test mode,
+where the pin drives the reset directly, can end before an edge. The old
+flag then reaches ``s1_read`` at the first edge, while ``s1_valid`` takes
+the cleared ``s0_valid``, and ``s2_read`` at the second, while ``s2_valid``
+is 0. A read or clear after any reset, in its first cycle or later,
+returns the same count.
+
+Mutant 13 changes only the macro's output register after a write, which no
+capture uses. A store read is issued in cycle c, the macro takes it at the
+end of c, ``dout_q`` at the end of c + 1, and the slot captures ``dout_q``
+at the end of c + 2 only when ``c_valid`` marks that read. A write in
+cycle w reaches ``dout_q`` for cycle w + 2, and a capture there needs a
+read issued in cycle w, whose place the write took. MBIST compares
+``dout`` two cycles after its own reads, on the BIST port, which ignores
+``A_REN``. The planted runs made 13,629 to 82,354 such writes each.
+
+Mutant 3 never acts. The demapper loads its output stage with a container
+number only together with a byte to store. A container at or above the
+built count has no pointer state and strobes no decision, so no byte of
+container 10 is stored and none reaches the trace RAM in the 9-container
+build. The index of container 10 stays 0 in the design and the mutant,
+and the planted runs counted no trace write of container 10.
+
+Mutant 25 drops the prefetch of container 7's next word, so the store
+fetches that word as the head after each drain. The pointer generator
+reads a container at most once in 12 byte positions of at least one
+``core_clk`` cycle each. In the planted runs the head of container 7
+waited at most 8 cycles (5 in the design), and the pointer generator never
+stalled. A slot always holds what the SRAM holds, because writes merge
+into a slot that is waiting for its word, so outside test mode no byte
+changes. While ``test_mode`` is high the SRAM outputs read zero (interface
+specification, section 12). The workload run raises it in mid-traffic,
+and the design then still sends the word of container 7 that it fetched
+before, where the mutant sends zeros. Those are bytes 5,154 to 5,190 of
+the frame, 12 apart, between 0.41 and 0.87 us after ``test_mode`` rose.
+The specification does not define the drop payload in test mode, which is
+static and low in operation, and a check of those bytes would hold the
+store to its prefetch depth, which the store with one prefetch word a
+container that Run 1 left untried would change. No check was added, and
+the bench is unchanged.
+
 Not done
 ========
 
