@@ -97,6 +97,22 @@ index 2806e7e..70020d2 100644
    assign info_ready   = out_ready;
    assign info_j1_dist = out_j1_dist;
  
+diff --git a/rtl/ptr_gen.v b/rtl/ptr_gen.v
+index 975c2a5..c89615c 100644
+--- a/rtl/ptr_gen.v
++++ b/rtl/ptr_gen.v
+@@ -623,7 +623,10 @@ module ptr_gen #(
+   wire       eng_running = cur_run & cur_carried & ~cur_ais;
+   wire       eng_go      = eng_start & ~eng_abort & cur_wait & cur_carried & ~cur_ais;
+   wire       eng_free    = (cur_hold == 2'd0);
+-  wire       eng_slip    = ~eng_go & eng_running & ~cur_ndf & ((eng_fill < 10'd32) | (eng_fill > 10'd480));
++  // A store that reports 1,023 is overrun, and its container restarts
++  // in the frame after a new data flag too
++  wire       eng_over    = (eng_fill == 10'h3FF);
++  wire       eng_slip    = ~eng_go & eng_running & ((~cur_ndf & ((eng_fill < 10'd32) | (eng_fill > 10'd480))) | eng_over);
+   wire       eng_dec     = eng_running & ~eng_slip & eng_free & (eng_fill > 10'd272);
+   wire       eng_inc     = eng_running & ~eng_slip & eng_free & (eng_fill < 10'd240);
+   wire       eng_plan    = eng_go | (eng_running & ~eng_slip);
 diff --git a/rtl/srm_core.v b/rtl/srm_core.v
 index 620818d..278e5aa 100644
 --- a/rtl/srm_core.v
