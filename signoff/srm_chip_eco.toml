@@ -28,7 +28,24 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["FILLER_*"]
 reason = "filler cells are taken out where the new cells go, and the new flops join the core_clk tree at the leaf nets of their neighbours"
 
-# ECO size, estimated before the first run
+# ECO size, estimated before the first layout run from the patch's
+# netlist compare: 10 registers and 296 copied gates, some delay cells
+# for hold, about 20 gates of the old fill register inputs swept, and
+# the new nets with the 298 existing nets that gain a load, the clock,
+# reset, scan enable and chain nets of the new flops. Filler cells are
+# left out of the counts.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 330
+
+[[goal]]
+figure = "cells_removed"
+max    = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 700
