@@ -192,9 +192,12 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_FILES)
 # GDS
 # ================================================================
 # The cells' layouts are merged with the routed DEF, the kit's seal ring
-# joins the top cell, and the fill is worked out around both
+# joins the top cell, and the fill is worked out around both. Every
+# layout variant (FLOW_VARIANT) takes the same rules, from its own
+# results folder into its own fill folder.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_GDS    := $(BUILD)/seal/srm_chip_seal.gds
+FILL_PARTS  := front metal1 metal2 metal3 metal4 metal5 topmetal
 
 $(SEAL_GDS): $(BUILD)/outline.mk
 	mkdir -p $(@D)
@@ -204,34 +207,36 @@ $(SEAL_GDS): $(BUILD)/outline.mk
 	    -rd width=$$side -rd height=$$side -rd output=$@ >$(@D)/seal.log 2>&1 \
 	|| { tail $(@D)/seal.log; exit 1; }
 
-$(RESULTS)/6_1_merged.gds: $(RESULTS)/6_final.odb
-	$(ORFS) do-klayout_tech do-klayout do-gds-merged
+# $(call variant_gds,VARIANT,RESULTS_DIR,FILL_DIR): the GDS rules of one
+# variant. The fill runs in parts side by side, one thread each.
+define variant_gds
+$(2)/6_1_merged.gds: $(2)/6_final.odb
+	$$(ORFS) FLOW_VARIANT=$(1) do-klayout_tech do-klayout do-gds-merged
 
-$(RESULTS)/6_2_sealed.gds: $(RESULTS)/6_1_merged.gds $(SEAL_GDS) $(FLOW_DIR)/chip_finish.py
-	klayout -b -r $(FLOW_DIR)/chip_finish.py -rd input=$< -rd add=$(SEAL_GDS) \
-	    -rd topcell=$(TOP) -rd output=$@
+$(2)/6_2_sealed.gds: $(2)/6_1_merged.gds $$(SEAL_GDS) $$(FLOW_DIR)/chip_finish.py
+	klayout -b -r $$(FLOW_DIR)/chip_finish.py -rd input=$$< -rd add=$$(SEAL_GDS) \
+	    -rd topcell=$$(TOP) -rd output=$$@
 
-# The fill runs in parts side by side, one thread each
-FILL_DIR   := $(BUILD)/fill
-FILL_PARTS := front metal1 metal2 metal3 metal4 metal5 topmetal
-FILL_GDS   := $(foreach part,$(FILL_PARTS),$(FILL_DIR)/$(part).gds)
-
-$(FILL_GDS) &: $(RESULTS)/6_2_sealed.gds $(FLOW_DIR)/chip_fill.drc
-	rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
+$(foreach part,$(FILL_PARTS),$(3)/$(part).gds) &: $(2)/6_2_sealed.gds $$(FLOW_DIR)/chip_fill.drc
+	rm -rf $(3) && mkdir -p $(3)
 	runs=""; \
-	for part in $(FILL_PARTS); do \
-	    klayout -b -r $(FLOW_DIR)/chip_fill.drc -rd input=$< -rd topcell=$(TOP) -rd part=$$part \
-	        -rd output=$(FILL_DIR)/$$part.gds >$(FILL_DIR)/$$part.log 2>&1 & \
-	    runs="$$runs $$!:$$part"; \
+	for part in $$(FILL_PARTS); do \
+	    klayout -b -r $$(FLOW_DIR)/chip_fill.drc -rd input=$$< -rd topcell=$$(TOP) -rd part=$$$$part \
+	        -rd output=$(3)/$$$$part.gds >$(3)/$$$$part.log 2>&1 & \
+	    runs="$$$$runs $$$$!:$$$$part"; \
 	done; \
 	failed=""; \
-	for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
-	for part in $$failed; do tail -5 $(FILL_DIR)/$$part.log; echo "fill failed: $(FILL_DIR)/$$part.log"; done; \
-	[ -z "$$failed" ]
+	for run in $$$$runs; do wait $$$${run%%:*} || failed="$$$$failed $$$${run#*:}"; done; \
+	for part in $$$$failed; do tail -5 $(3)/$$$$part.log; echo "fill failed: $(3)/$$$$part.log"; done; \
+	[ -z "$$$$failed" ]
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_2_sealed.gds $(FILL_GDS) $(FLOW_DIR)/chip_finish.py
-	klayout -b -r $(FLOW_DIR)/chip_finish.py -rd input=$< -rd add="$(FILL_GDS)" \
-	    -rd topcell=$(TOP) -rd grid=5 -rd output=$@
+$(2)/6_final.gds: $(2)/6_2_sealed.gds $(foreach part,$(FILL_PARTS),$(3)/$(part).gds) $$(FLOW_DIR)/chip_finish.py
+	klayout -b -r $$(FLOW_DIR)/chip_finish.py -rd input=$$< \
+	    -rd add="$(foreach part,$(FILL_PARTS),$(3)/$(part).gds)" \
+	    -rd topcell=$$(TOP) -rd grid=5 -rd output=$$@
+endef
+
+$(eval $(call variant_gds,base,$(RESULTS),$(BUILD)/fill))
 
 # ================================================================
 # Hand-off views
