@@ -12,6 +12,7 @@ include tests/mbist_fault/mbist_fault.mk
 include scripts/dft/dft.mk
 include scripts/power/power.mk
 include eco/eco.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/srm_chip.toml
 SIGNOFF_JOBS   ?= 12
@@ -29,6 +30,7 @@ help:
 	@echo "make mbist-fault   MBIST over SPI with a stuck-at cell in one SRAM"
 	@echo "make power ir em trunks   power at the workload, IR drop, current density, clock trunks"
 	@echo "make handoff       GDS, LEF, netlist, SPEF, Liberty, pinout and power views of the die"
+	@echo "make eco           release 1.1: the patched RTL as an ECO on 1.0's routed layout, to its GDS"
 	@echo "make signoff       the layout from scratch, the sign-off command and the own checks"
 	@echo "make ci            the checks that every landing runs"
 
