@@ -18,8 +18,13 @@ exactly the same endpoints, or the layout is not the old netlist's.
 
 Each changed endpoint takes the cone of its new net. The cone stops at
 register, macro and pad outputs, and at a net that equals a layout net
-on every pattern; its other gates are copied. EDITS.tcl lists the new
-nets, cells and registers and the pins that change, for eco_edit.tcl.
+on every pattern and then on every value of the inputs of both cones;
+its other gates are copied. EDITS.tcl lists the new nets, cells and
+registers and the pins that change, for eco_edit.tcl.
+
+An endpoint whose change shows on none of the patterns is taken as
+unchanged. Only the equivalence check of the final netlist rules that
+out.
 """
 
 import argparse
@@ -374,6 +379,101 @@ def informative(words, least):
 
 
 # ================================================================
+# Exact comparison
+# ================================================================
+# A match found on random patterns is taken only when the two nets agree
+# on every value of the free inputs that their cones read, which bounds
+# those inputs to MAX_SUPPORT.
+MAX_SUPPORT = 22
+MAX_CONE = 5000
+
+
+def source_key(netlist, net):
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return f"net:{net}"
+    return f"{instance_key(driver[0])}/{driver[1]}"
+
+
+def cone(netlist, cells, net):
+    """Gates from the free inputs to net, in order, and the free inputs."""
+    order = []
+    support = {}
+    done = set()
+    stack = [(net, False)]
+    while stack:
+        current, expanded = stack.pop()
+        if current in done or current in ("1'b0", "1'b1"):
+            continue
+        driver = netlist.driver.get(current)
+        if driver is None or driver[0] in netlist.boundary:
+            support[source_key(netlist, current)] = current
+            done.add(current)
+            continue
+        name = driver[0]
+        cell_name, pins = netlist.insts[name]
+        inputs = [n for p, n in pins.items() if cells[cell_name].direction(p) == "input"]
+        if expanded:
+            order.append(name)
+            for p in cells[cell_name].outputs:
+                if p in pins:
+                    done.add(pins[p])
+            continue
+        if len(order) > MAX_CONE:
+            return None, None
+        stack.append((current, True))
+        for input_net in inputs:
+            if input_net not in done:
+                stack.append((input_net, False))
+    return order, support
+
+
+def evaluate(netlist, cells, order, inputs, words):
+    ones = np.full(words, ~np.uint64(0), dtype=np.uint64)
+    zeros = np.zeros(words, dtype=np.uint64)
+    values = dict(inputs)
+    values["1'b0"] = zeros
+    values["1'b1"] = ones
+    for name in order:
+        cell_name, pins = netlist.insts[name]
+        cell = cells[cell_name]
+        pin_values = {p: values[n] for p, n in pins.items() if cell.direction(p) == "input"}
+        for p in cell.outputs:
+            if p in pins:
+                result = cell.models[p](pin_values)
+                values[pins[p]] = result if isinstance(result, np.ndarray) else (ones if result else zeros)
+    return values
+
+
+def truth_tables(count):
+    """Words that give each of count inputs every combination with the others."""
+    rows = 1 << count
+    index = np.arange(max(rows, 64), dtype=np.uint64) % np.uint64(rows)
+    tables = []
+    for bit in range(count):
+        column = ((index >> np.uint64(bit)) & np.uint64(1)).astype(np.uint8)
+        tables.append(np.packbits(column, bitorder="little").view(np.uint64))
+    return tables
+
+
+def same_function(first, first_net, second, second_net, cells):
+    first_order, first_support = cone(first, cells, first_net)
+    second_order, second_support = cone(second, cells, second_net)
+    if first_order is None or second_order is None:
+        return False
+    keys = sorted(set(first_support) | set(second_support))
+    if len(keys) > MAX_SUPPORT:
+        return False
+    tables = dict(zip(keys, truth_tables(len(keys))))
+    words = max(1, (1 << len(keys)) // 64)
+    first_values = evaluate(first, cells, first_order,
+                            {net: tables[key] for key, net in first_support.items()}, words)
+    second_values = evaluate(second, cells, second_order,
+                             {net: tables[key] for key, net in second_support.items()}, words)
+    return np.array_equal(first_values[first_net], second_values[second_net])
+
+
+# ================================================================
 # Endpoints
 # ================================================================
 def endpoints(netlist, cells):
@@ -430,6 +530,7 @@ class Patch:
         self.registers = []
         self.connections = []
         self.matched = {}
+        self.refuted = 0
         self.layout_keys = {instance_key(name): name for name in layout.boundary}
 
         # Layout nets by function; clock nets serve clock pins only
@@ -475,7 +576,11 @@ class Patch:
             buffered = driver is not None and re.search(
                 r"_(buf|dlygate4sd\d)_", self.layout.insts[driver[0]][0]) is not None
             return (candidate != net, buffered, len(self.layout.loads.get(candidate, ())), candidate)
-        return min(candidates, key=rank)
+        for candidate in sorted(candidates, key=rank):
+            if same_function(self.new, net, self.layout, candidate, self.cells):
+                return candidate
+            self.refuted += 1
+        return None
 
     def new_net(self, net):
         name = f"eco_net_{len(self.nets)}"
@@ -539,7 +644,8 @@ class Patch:
         for candidate in self.by_function.get(digest(words), ()):
             for name, pin in self.layout.loads.get(candidate, ()):
                 if pin == kind and is_register(self.cells.get(self.layout.insts[name][0])):
-                    found.append(self.layout.layout_net(candidate))
+                    if same_function(self.new, net, self.layout, candidate, self.cells):
+                        found.append(self.layout.layout_net(candidate))
                     break
         return sorted(set(found))
 
@@ -660,6 +766,7 @@ def main():
     report.append(f"copied gates        {len(patch.gates)}")
     report.append(f"new nets            {len(patch.nets)}")
     report.append(f"matched nets        {len(patch.matched)}")
+    report.append(f"refuted matches     {patch.refuted}")
     report.append(f"reconnected pins    {len(patch.connections)}")
     report.append("")
     report.append("new registers")
@@ -676,7 +783,7 @@ def main():
         report.append(f"  {master:24s} {counts[master]}")
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
-    print("\n".join(report[:8]))
+    print("\n".join(report[:9]))
 
 
 if __name__ == "__main__":
