@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------
 # eco.mk  Release 1.1 as a functional ECO on 1.0's routed layout
 # ----------------------------------------------------------------
-# make eco | eco-synth | eco-patch | eco-route | eco-scan-sim | eco-equiv
-#      eco-compare-test
+# make eco | eco-synth | eco-patch | eco-route | eco-check | eco-scan-sim
+#      eco-equiv | eco-compare-test
 # Included by the Makefile after flow.mk and eco/eco.mk. The patched
 # RTL is synthesized as release 1.0's was, compared with 1.0's netlist
 # and layout, and its changed logic is copied into 1.0's routed
@@ -21,7 +21,7 @@ ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
 ECO_CHAINS   := $(ECO_REPORTS)/scan_chains.rpt
 BASE_REPORTS := $(BUILD)/reports/ihp-sg13g2/$(TOP)/base
 
-.PHONY: eco eco-synth eco-patch eco-route eco-scan-sim eco-equiv eco-compare-test
+.PHONY: eco eco-synth eco-patch eco-route eco-check eco-scan-sim eco-equiv eco-compare-test
 
 # ================================================================
 # Settings
@@ -181,8 +181,17 @@ eco-compare-test: $(RESULTS)/6_final.def
 	@echo "eco_compare fails the layout with one cell moved"
 
 # ================================================================
-# Checks of the ECO's netlist
+# Checks of the ECO's layout and netlist
 # ================================================================
+# The floorplan, scan chain and routing layer targets of the final
+# layout, as utilization checks release 1.0's
+eco-check: $(ECO_RESULTS)/6_final.odb
+	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(FLOW_DIR)/config.mk \
+	CHECK_REPORT=$(ECO_BUILD)/check_floorplan.rpt \
+	$(call view_run,$(ROOT)/scripts/check_floorplan.tcl,$(ECO_BUILD)/check_floorplan.log) \
+	|| { cat $(ECO_BUILD)/check_floorplan.rpt 2>/dev/null || tail -20 $(ECO_BUILD)/check_floorplan.log; exit 1; }
+	cat $(ECO_BUILD)/check_floorplan.rpt
+
 # The scan shift through every chain of the final netlist, against the
 # ECO's chain report
 eco-scan-sim: $(ECO_RESULTS)/6_final.odb
