@@ -19,6 +19,7 @@ ECO_PATCHES  := $(ECO_BUILD)/patch
 ECO_LAYOUT   := $(ECO_BUILD)/layout
 ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
 ECO_CHAINS   := $(ECO_REPORTS)/scan_chains.rpt
+ECO_PROOF    := $(ECO_BUILD)/equiv/proved
 BASE_REPORTS := $(BUILD)/reports/ihp-sg13g2/$(TOP)/base
 
 .PHONY: eco eco-synth eco-patch eco-route eco-check eco-scan-sim eco-equiv eco-compare-test
@@ -152,14 +153,14 @@ $(eval $(call variant_gds,$(ECO_VARIANT),$(ECO_RESULTS),$(BUILD)/objects/ihp-sg1
 # ================================================================
 # Cells added, removed and moved, and nets routed again, from the DEFs
 # of the two releases; the comparison fails where a cell of 1.0 moved
-# or went without being swept
+# or went without being swept. make eco ends here, after the proof.
 ECO_SUMMARY := $(ECO_BUILD)/eco.rpt
 ECO_COMPARE  = python3 $(FLOW_DIR)/eco_compare.py --start $(RESULTS)/6_final.def \
                --swept $(ECO_LAYOUT)/eco_1_edit.rpt
 
 eco: $(ECO_SUMMARY)
 
-$(ECO_SUMMARY): $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/eco_compare.py
+$(ECO_SUMMARY): $(ECO_RESULTS)/6_final.gds $(ECO_PROOF) $(FLOW_DIR)/eco_compare.py
 	$(ECO_COMPARE) --final $(ECO_RESULTS)/6_final.def --chains $(ECO_CHAINS) \
 	    --timing-start $(RESULTS)/6_final.timing.rpt --timing-final $(ECO_RESULTS)/6_final.timing.rpt \
 	    --reports $(ECO_PATCHES)/patch.rpt $(ECO_LAYOUT)/eco_2_place.rpt $(ECO_LAYOUT)/eco_3_route.rpt \
@@ -198,8 +199,15 @@ eco-scan-sim: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory -f $(DFT_MK) scan-sim DFT_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    DFT_LAYOUT_CHAINS=$(ECO_CHAINS) DFT_SCAN=$(ROOT)/build/dft/eco_scan
 
-# The final netlist against the patched RTL
-eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
-eco-equiv: SYNTH_DIR = $(ECO_SYNTH)
-eco-equiv: $(ECO_RESULTS)/6_final.odb
+# The final netlist against the patched RTL. The patch takes an endpoint
+# as unchanged where no pattern shows a change, so only this proof
+# rules out a change that it missed.
+eco-equiv: $(ECO_PROOF)
+
+$(ECO_PROOF): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_PROOF): SYNTH_DIR = $(ECO_SYNTH)
+$(ECO_PROOF): $(ECO_RESULTS)/6_final.odb
+	$(call eco_start,proof)
 	$(call equiv_run,$(ECO_RESULTS)/6_final.v,$(ECO_BUILD)/equiv)
+	$(call eco_stop,proof)
+	touch $@

@@ -145,17 +145,28 @@ def main():
         for key in before:
             lines.append(f"  {key:24s} {before[key]:>12s} {after.get(key, '-'):>12s}")
 
+    sinks = []
     for path in args.reports:
         if os.path.exists(path):
             lines.append(f"{os.path.basename(path)}")
             for line in open(path):
                 if re.match(r"^[a-z].*\s{2,}\S", line):
                     lines.append("  " + line.rstrip())
+                match = re.match(r"^\s+(\S+)\s+CLK\s+(\S+)\s+(\d+ -> \d+) loads, as (\S+)", line)
+                if match:
+                    sinks.append(match.groups())
+    if sinks:
+        lines.append("clock tree sinks added (flop, leaf net, sinks, neighbour)")
+        for flop, net, count, neighbour in sinks:
+            lines.append(f"  {flop}  {net}  {count}  {neighbour}")
+    if swept:
+        lines.append("swept cells")
+        lines.append("  " + " ".join(sorted(swept)))
 
     if args.times and os.path.isdir(args.times):
         lines.append("wall time, s")
         total = 0
-        for step in ("synth", "patch", "edit", "place", "route", "final"):
+        for step in ("synth", "patch", "edit", "place", "route", "final", "proof"):
             path = os.path.join(args.times, f"{step}.time")
             if os.path.exists(path):
                 seconds = int(open(path).read().strip())
