@@ -21,12 +21,18 @@ from_ns = "steady_from_ns"
 to_ns   = "steady_to_ns"
 
 # Release 1.0's routed layout stays as it was, but for the new cells
-# and their wires
+# and their wires. The gates that drove the fill registers' old inputs
+# are swept, and the new flops join core_clk leaf nets of their
+# neighbours; make eco's figures list both.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/srm_chip/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out where the new cells go, and the new flops join the core_clk tree at the leaf nets of their neighbours"
+except = ["u_core.u_tx_store.g_cont*.g_used.g_over.over*", "u_core.u_tx_store.g_info_over.out_over*",
+          "_51887_", "_60583_", "_60584_", "_60585_", "_60586_", "_60587_",
+          "_60588_", "_60589_", "_60590_", "_60591_", "_60592_", "_60593_",
+          "_60594_", "_60595_", "_60596_", "_60597_", "_60598_", "_60599_",
+          "_60600_", "_60601_", "_60602_", "rebuffer10727"]
+reason = "the overrun flops of release 1.1 are new sinks of the core_clk tree, and the gates that fed the mapper's fill register before the patch drive nothing after it"
 
 # ECO size, estimated before the first layout run from the patch's
 # netlist compare: 10 registers and 296 copied gates, some delay cells
