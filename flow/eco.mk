@@ -33,6 +33,7 @@ ECO_FILL_CELLS   := $(shell awk -F' = ' '/^export FILL_CELLS/ { print $$2 }' $(F
 ECO_MAX_FANOUT   := $(shell awk '/^set_max_fanout/ { print $$2 }' $(ROOT)/constraints/srm_chip_ports.sdc)
 ECO_CHAIN_SPREAD := 3
 ECO_HOLD_CELL    := sg13g2_dlygate4sd3_1
+ECO_BUFFER_CELL  := sg13g2_buf_2
 
 ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,eco_common.tcl)
 ECO_ENV = ECO_PLATFORM=$(PLATFORM) ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(HANDOFF_LIBS_fast)" \
@@ -70,7 +71,7 @@ $(ECO_PATCHES)/edits.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/$(TOP).v $(RESULTS)/6_fina
 	$(call eco_start,patch)
 	python3 $(FLOW_DIR)/eco_patch.py $(addprefix --liberty ,$(SLOW_LIBS)) \
 	    --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
-	    --edits $@ --report $(ECO_PATCHES)/patch.rpt
+	    --max-fanout $(ECO_MAX_FANOUT) --buffer $(ECO_BUFFER_CELL) --edits $@ --report $(ECO_PATCHES)/patch.rpt
 	$(call eco_stop,patch)
 
 # ================================================================

@@ -6,7 +6,7 @@
 
 Usage: eco_patch.py --liberty LIB [--liberty LIB ...] --old OLD.v --new NEW.v
                     --layout LAYOUT.v --edits EDITS.tcl --report REPORT.rpt
-                    [--words N]
+                    [--words N] [--max-fanout N] [--buffer CELL]
 
 Every net of the three netlists is simulated on the same random patterns,
 with the register outputs, macro and pad outputs and clock gates as free
@@ -518,8 +518,15 @@ def changed_endpoints(new, new_values, other, other_values, cells):
 # Patch
 # ================================================================
 class Patch:
-    def __init__(self, new, new_values, layout, layout_values, cells, least):
+    def __init__(self, new, new_values, layout, layout_values, cells, least, max_fanout, buffer_cell):
         self.new = new
+        self.max_fanout = max_fanout
+        self.buffer_cell = buffer_cell
+        self.extra = {}
+        self.fanout_buffers = {}
+        self.dead_loads = set()
+        self.copies = {}
+        self.full_copies = set()
         self.values = new_values
         self.layout = layout
         self.cells = cells
@@ -561,26 +568,66 @@ class Patch:
             self.by_function.setdefault(digest(words), []).append(net)
 
     def layout_match(self, net, clock=False):
+        """Layout nets that carry the same function as net, best first."""
         words = self.values[net]
         if not informative(words, self.least):
-            return None
+            return []
         candidates = [n for n in self.by_function.get(digest(words), ())
                       if (n in self.clock_nets) == clock]
-        if not candidates:
-            return None
-
-        # The same name first, then a net that no buffer drives, then
-        # the one with the fewest loads
-        def rank(candidate):
-            driver = self.layout.driver.get(candidate)
-            buffered = driver is not None and re.search(
-                r"_(buf|dlygate4sd\d)_", self.layout.insts[driver[0]][0]) is not None
-            return (candidate != net, buffered, len(self.layout.loads.get(candidate, ())), candidate)
-        for candidate in sorted(candidates, key=rank):
+        found = []
+        for candidate in sorted(candidates, key=lambda c: self.rank(c, net)):
             if same_function(self.new, net, self.layout, candidate, self.cells):
-                return candidate
-            self.refuted += 1
-        return None
+                found.append(candidate)
+            else:
+                self.refuted += 1
+        return found
+
+    # Nets that feed no macro or pad pin first, whose limits are tighter,
+    # then the same name, then a net that no buffer drives, then the one
+    # with the fewest loads
+    def rank(self, candidate, net):
+        driver = self.layout.driver.get(candidate)
+        buffered = driver is not None and re.search(
+            r"_(buf|dlygate4sd\d)_", self.layout.insts[driver[0]][0]) is not None
+        return (self.feeds_boundary(candidate), candidate != net, buffered,
+                len(self.layout.loads.get(candidate, ())), candidate)
+
+    def feeds_boundary(self, net):
+        for name, _ in self.layout.loads.get(net, ()):
+            cell = self.cells.get(self.layout.insts[name][0])
+            if cell is None or cell.pad or not (cell.combinational or cell.state):
+                return True
+        return False
+
+    def live_loads(self, net):
+        return [load for load in self.layout.loads.get(net, ()) if load not in self.dead_loads]
+
+    def load_count(self, net):
+        return len(self.live_loads(net)) + self.extra.get(net, 0)
+
+    def sweep_loads(self, pins):
+        """Load pins that the patch takes away: the changed endpoints and the
+        inputs of the gates that are left driving nothing, as eco_edit.tcl
+        sweeps them."""
+        dead = set(pins)
+        nets = [self.layout.insts[inst][1][pin] for inst, pin in pins]
+        while nets:
+            net = nets.pop()
+            if any(load not in dead for load in self.layout.loads.get(net, ())):
+                continue
+            driver = self.layout.driver.get(net)
+            if driver is None or driver[0] in self.layout.boundary:
+                continue
+            cell_name, gate_pins = self.layout.insts[driver[0]]
+            cell = self.cells[cell_name]
+            outputs = [gate_pins[p] for p in cell.outputs if p in gate_pins]
+            if any(load not in dead for output in outputs for load in self.layout.loads.get(output, ())):
+                continue
+            for pin, input_net in gate_pins.items():
+                if cell.direction(pin) == "input" and (driver[0], pin) not in dead:
+                    dead.add((driver[0], pin))
+                    nets.append(input_net)
+        return dead
 
     def new_net(self, net):
         name = f"eco_net_{len(self.nets)}"
@@ -593,7 +640,9 @@ class Patch:
         return layout
 
     def resolve(self, net):
-        """Layout net that carries the new netlist's net."""
+        """The layout's nets for the new netlist's net: ("new", NAME) for a
+        net that the patch makes, ("layout", NETS, NET, SOURCE) for layout
+        nets that carry it, best first."""
         if net in self.memo:
             return self.memo[net]
         if net in ("1'b0", "1'b1"):
@@ -601,7 +650,7 @@ class Patch:
         driver = self.new.driver.get(net)
         if driver is None:
             if net in self.layout.loads or net in self.layout.driver:
-                result = self.layout.layout_net(net)
+                result = ("layout", [net], net, True)
                 self.memo[net] = result
                 return result
             raise SystemExit(f"eco_patch: {net} has no driver in the new netlist or the layout")
@@ -613,29 +662,71 @@ class Patch:
                 layout_net = self.layout.insts[layout_inst][1].get(pin)
                 if layout_net is None:
                     raise SystemExit(f"eco_patch: layout {layout_inst} has no net on {pin}")
-                result = self.layout.layout_net(layout_net)
+                copies = [n for n in self.layout_match(net) if n != layout_net]
+                nets = sorted([layout_net] + copies, key=lambda c: self.rank(c, net))
+                result = ("layout", nets, net, True)
             else:
-                result = self.new_net(net)
+                result = ("new", self.new_net(net))
             self.memo[net] = result
             return result
-        match = self.layout_match(net)
-        if match is not None:
-            result = self.layout.layout_net(match)
-            self.matched[net] = match
-            self.memo[net] = result
-            return result
-        result = self.new_net(net)
+        matches = self.layout_match(net)
+        if matches:
+            result = ("layout", matches, net, False)
+            self.matched[net] = matches[0]
+        else:
+            result = ("new", self.copy_gate(net))
         self.memo[net] = result
+        return result
+
+    def copy_gate(self, net):
+        """The new netlist's gate that drives net, copied into the layout."""
+        if net in self.copies:
+            return self.copies[net]
+        result = self.new_net(net)
+        self.copies[net] = result
+        name, _ = self.new.driver[net]
         cell_name, pins = self.new.insts[name]
         cell = self.cells[cell_name]
         connections = []
         for gate_pin, gate_net in sorted(pins.items()):
             if cell.direction(gate_pin) == "input":
-                connections.append((gate_pin, self.resolve(gate_net)))
+                connections.append((gate_pin, self.use(self.resolve(gate_net))))
             elif gate_net == net:
                 connections.append((gate_pin, result))
         self.gates.append((f"eco_{re.sub(r'[^A-Za-z0-9_]', '_', name).strip('_')}", cell_name, connections))
         return result
+
+    def use(self, binding):
+        """One more load on the nets of a binding: the first layout net with
+        room under the fan-out limit. Where none has room, a gate's net is
+        copied, and a register's or a port's gets a new buffer, which takes
+        over enough of its loads, scan inputs first."""
+        if binding[0] == "new":
+            return binding[1]
+        _, nets, net, source = binding
+        for candidate in nets:
+            if self.load_count(candidate) < self.max_fanout:
+                self.extra[candidate] = self.extra.get(candidate, 0) + 1
+                return self.layout.layout_net(candidate)
+        if not source:
+            self.full_copies.add(net)
+            return self.copy_gate(net)
+        first = nets[0]
+        buffer = self.fanout_buffers.get(first)
+        if buffer is not None and buffer[1] < self.max_fanout:
+            buffer[1] += 1
+            return buffer[0]
+        output = f"eco_net_{len(self.nets)}"
+        self.nets.append(output)
+        name = f"eco_fanout_{len(self.fanout_buffers)}"
+        self.gates.append((name, self.buffer_cell, [("A", self.layout.layout_net(first)), ("X", output)]))
+        moved = max(0, self.load_count(first) + 1 - self.max_fanout)
+        loads = sorted(self.live_loads(first), key=lambda load: (load[1] != "SCD", load))
+        for inst, pin in loads[:moved]:
+            self.connections.append((self.layout.layout_inst(inst), pin, output))
+        self.extra[first] = self.extra.get(first, 0) + 1 - moved
+        self.fanout_buffers[first] = [output, moved + 1]
+        return output
 
     def pins_by_function(self, net, kind):
         """Layout nets that equal net and reach pins of this kind on registers."""
@@ -657,7 +748,7 @@ class Patch:
         reset_nets = []
         for pin, net in sorted(pins.items()):
             if cell.direction(pin) == "output":
-                data[pin] = self.resolve(net)
+                data[pin] = self.resolve(net)[1]
             elif pin in cell.clock_pins:
                 clock_nets = self.pins_by_function(net, pin)
                 if not clock_nets:
@@ -672,22 +763,21 @@ class Patch:
 
     def finish_registers(self):
         for register in self.registers:
-            cell = self.cells[register[1]]
             for pin, net in register[5].items():
                 if register[2].get(pin, "") is None:
-                    register[2][pin] = self.resolve(net)
+                    register[2][pin] = self.use(self.resolve(net))
 
     def change(self, key, pin):
         name, net = endpoints(self.new, self.cells)[key]
         layout_inst = self.layout_keys[key[0]]
         cell = self.cells[self.new.insts[name][0]]
         if pin in cell.clock_pins:
-            words_match = self.layout_match(net, clock=True)
-            if words_match is None:
+            clocks = self.layout_match(net, clock=True)
+            if not clocks:
                 raise SystemExit(f"eco_patch: the new clock of {name} is no layout clock")
-            target = self.layout.layout_net(words_match)
+            target = self.layout.layout_net(clocks[0])
         else:
-            target = self.resolve(net)
+            target = self.use(self.resolve(net))
         self.connections.append((self.layout.layout_inst(layout_inst), pin, target))
 
 
@@ -724,6 +814,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--words", type=int, default=128)
+    parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--buffer", default="sg13g2_buf_2")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty, {})
@@ -751,7 +843,8 @@ def main():
         raise SystemExit(f"eco_patch: new cells that are no registers need a place of their own: {unknown[:5]}")
 
     least = max(8, args.words)
-    patch = Patch(new, values["new"], layout, values["layout"], cells, least)
+    patch = Patch(new, values["new"], layout, values["layout"], cells, least, args.max_fanout, args.buffer)
+    patch.dead_loads = patch.sweep_loads([(patch.layout_keys[key[0]], key[1]) for key, _ in changed])
     for name in sorted(added):
         patch.add_register(name)
     for key, reason in changed:
@@ -767,6 +860,8 @@ def main():
     report.append(f"new nets            {len(patch.nets)}")
     report.append(f"matched nets        {len(patch.matched)}")
     report.append(f"refuted matches     {patch.refuted}")
+    report.append(f"copies of full nets {len(patch.full_copies)}")
+    report.append(f"fan-out buffers     {len(patch.fanout_buffers)}")
     report.append(f"reconnected pins    {len(patch.connections)}")
     report.append("")
     report.append("new registers")
@@ -783,7 +878,7 @@ def main():
         report.append(f"  {master:24s} {counts[master]}")
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
-    print("\n".join(report[:9]))
+    print("\n".join(report[:11]))
 
 
 if __name__ == "__main__":
