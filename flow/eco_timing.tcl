@@ -49,6 +49,24 @@ if {[info exists ::env(ECO_TOUCHED)] && $::env(ECO_TOUCHED) ne ""} {
             incr failed
         }
     }
+
+    # Slew, load and fan-out limits of the pins on touched nets
+    set touched [dict create]
+    foreach net $nets {
+        dict set touched [$net getName] 1
+    }
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[dict exists $touched [[$iterm getNet] getName]]} {
+            puts $report "FAIL limit $line"
+            incr failed
+        }
+    }
 }
 
 # ================================================================
