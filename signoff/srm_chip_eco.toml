@@ -31,7 +31,7 @@ except = ["u_core.u_tx_store.g_cont*.g_used.g_over.over*", "u_core.u_tx_store.g_
           "_51887_", "_60583_", "_60584_", "_60585_", "_60586_", "_60587_",
           "_60588_", "_60589_", "_60590_", "_60591_", "_60592_", "_60593_",
           "_60594_", "_60595_", "_60596_", "_60597_", "_60598_", "_60599_",
-          "_60600_", "_60601_", "_60602_", "rebuffer10727"]
+          "_60600_", "_60601_", "_60602_"]
 reason = "the overrun flops of release 1.1 are new sinks of the core_clk tree, and the gates that fed the mapper's fill register before the patch drive nothing after it"
 
 # ECO size, estimated before the first layout run from the patch's
