@@ -86,6 +86,9 @@ $(ECO_LAYOUT)/eco_1_edit.odb: $(ECO_PATCHES)/edits.tcl $(RESULTS)/6_final.odb $(
 	$(call eco_stop,edit)
 	cat $(@:.odb=.rpt) | head -3
 
+# Release 1.0's chain report comes with its placement
+$(BASE_REPORTS)/scan_chains.rpt: | $(RESULTS)/3_place.odb ;
+
 $(ECO_LAYOUT)/eco_2_place.odb: $(ECO_LAYOUT)/eco_1_edit.odb $(BASE_REPORTS)/scan_chains.rpt \
                                $(FLOW_DIR)/eco_place.tcl $(ECO_SCRIPTS)
 	mkdir -p $(ECO_REPORTS)
@@ -122,7 +125,8 @@ $(ECO_LAYOUT)/eco_3_route.odb: $(ECO_LAYOUT)/eco_2_place.odb $(ECO_LAYOUT)/base_
 
 # The paths through touched nets, on extracted wires, against 1.0's
 # worst setup and hold
-$(ECO_LAYOUT)/eco_timing.rpt: $(ECO_LAYOUT)/eco_3_route.odb $(ECO_LAYOUT)/base_timing.rpt $(FLOW_DIR)/eco_timing.tcl
+$(ECO_LAYOUT)/eco_timing.rpt: $(ECO_LAYOUT)/eco_3_route.odb $(ECO_LAYOUT)/base_timing.rpt \
+                              $(FLOW_DIR)/eco_timing.tcl $(ECO_SCRIPTS)
 	$(ECO_ENV) $(ECO_TIMING_ENV) ECO_START=$< ECO_REPORT=$@.new ECO_TOUCHED=$(ECO_LAYOUT)/touched_nets.txt \
 	ECO_SETUP_FLOOR=$(call eco_floor,setup_slow) ECO_HOLD_FLOOR=$(call eco_floor,hold_fast) \
 	$(call pnr_script,$(FLOW_DIR)/eco_timing.tcl,$(@:.rpt=.log))
@@ -133,8 +137,9 @@ $(ECO_LAYOUT)/eco_timing.rpt: $(ECO_LAYOUT)/eco_3_route.odb $(ECO_LAYOUT)/base_t
 # Variant
 # ================================================================
 # The routed ECO becomes the fill stage of the eco variant, whose final
-# report writes 6_final.odb, .def, .v and .spef as for the base
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/eco_3_route.odb $(ECO_LAYOUT)/eco_timing.rpt $(RESULTS)/6_final.sdc
+# report writes 6_final.odb, .def, .v and .spef as for the base. The
+# constraints are release 1.0's final ones.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_LAYOUT)/eco_3_route.odb $(ECO_LAYOUT)/eco_timing.rpt
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
