@@ -16,10 +16,11 @@ include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/srm_chip.toml
 ECO_SIGNOFF_CONFIG := signoff/srm_chip_eco.toml
-SIGNOFF_JOBS   ?= 12
-CI_STEPS       := ci-function ci-flow ci-early
+SIGNOFF_JOBS   ?= 7
+CI_STEPS       := ci-function ci-eco-function ci-flow ci-early
+CI_JOBS        ?= 12
 
-.PHONY: help ci signoff $(CI_STEPS)
+.PHONY: help ci $(CI_STEPS)
 
 help:
 	@echo "make sim           all bench runs on the RTL"
@@ -32,7 +33,7 @@ help:
 	@echo "make power ir em trunks   power at the workload, IR drop, current density, clock trunks"
 	@echo "make handoff       GDS, LEF, netlist, SPEF, Liberty, pinout and power views of the die"
 	@echo "make eco           release 1.1: the patched RTL as an ECO on 1.0's routed layout, to its GDS"
-	@echo "make signoff       the layout from scratch, the sign-off command and the own checks"
+	@echo "make signoff       releases 1.0 and 1.1 from scratch, the sign-off command and the own checks"
 	@echo "make ci            the checks that every landing runs"
 
 # ================================================================
@@ -42,7 +43,12 @@ help:
 # Lock, design, bench and mutants, on the RTL alone
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	  -j $(CI_JOBS) --out build/signoff/ci-function
+
+# The same on release 1.1's patched copy
+ci-eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
 # Constraints and taps on the placed layout
 ci-early: place
@@ -99,7 +105,7 @@ define signoff_release
 	fi; \
 	for check in $(OWN_CHECKS) $(OWN_TESTS); do \
 	  echo "==== $(1) $$check"; \
-	  if $(MAKE) --no-print-directory $(3) $$check > build/signoff/$(1)-own/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -j1 $(3) $$check > build/signoff/$(1)-own/$$check.log 2>&1; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
@@ -113,12 +119,15 @@ endef
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-summary
 
+# Both layouts are built first, one after the other; the two sign-off
+# runs then go side by side, each with SIGNOFF_JOBS jobs
 signoff:
 	@mkdir -p build/signoff
 	@echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
 	@rm -f build/signoff/1.0.failed build/signoff/1.1.failed
-	-@$(MAKE) --no-print-directory signoff-1.0
-	-@$(MAKE) --no-print-directory signoff-1.1
+	-@$(MAKE) --no-print-directory final picture-final
+	-@$(MAKE) --no-print-directory eco eco-picture
+	-@$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-1.1
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-1.0: final picture-final

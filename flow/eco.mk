@@ -217,3 +217,31 @@ $(ECO_PROOF): $(ECO_RESULTS)/6_final.odb
 	$(call equiv_run,$(ECO_RESULTS)/6_final.v,$(ECO_BUILD)/equiv)
 	$(call eco_stop,proof)
 	touch $@
+
+# ================================================================
+# Own checks of release 1.1
+# ================================================================
+# make signoff runs release 1.0's own checks and tests again with these
+# settings: the ECO's final layout, netlist and chains, the patched RTL
+# and bench, and build folders of their own under build/eco. The ECO's
+# final database is taken as built, and the floorplan check's bad case
+# starts from release 1.0's placement, since the ECO has none.
+ECO_BENCH_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
+                  'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))'))
+
+ECO_OWN_VARS = RESULTS=$(ECO_RESULTS) -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds \
+               PLACED_DEF=$(RESULTS)/3_5_place_dp.def \
+               RTL_FILES="$(ECO_RTL_FILES)" DFT_RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+               BENCH_BUILD=$(ECO_BUILD)/tb DFT_BUILD=$(ECO_BUILD)/dft \
+               DFT_NETLIST=$(ECO_RESULTS)/6_final.v DFT_LAYOUT_CHAINS=$(ECO_CHAINS) \
+               MBIST_FAULT_BUILD=$(ECO_BUILD)/mbist_fault POWER_DIR=$(ECO_BUILD)/power \
+               REPORTS=$(ECO_BUILD)/checks HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+# The routed ECO, wires included
+ECO_IMAGE ?= $(ROOT)/doc/images/srm_chip_1_1_routed.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	IMAGE_LEFS="$(LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(ECO_IMAGE) IMAGE_ROUTES=1 \
+	$(call view_script,$(ROOT)/flow/layout_image.tcl,$(ECO_BUILD)/picture.log)
