@@ -66,12 +66,14 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(wildcard $(ROOT)/constraints/*.sdc) $(TOOLS_DIR)
 # 1.0's synthesized and routed netlists against the new one
 eco-patch: $(ECO_PATCHES)/edits.tcl
 
-$(ECO_PATCHES)/edits.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/$(TOP).v $(RESULTS)/6_final.odb $(FLOW_DIR)/eco_patch.py
+$(ECO_PATCHES)/edits.tcl: $(ECO_NETLIST) $(SYNTH_DIR)/$(TOP).v $(RESULTS)/6_final.odb $(FLOW_DIR)/eco_patch.py \
+                          $(ROOT)/eco/changed_registers.txt
 	mkdir -p $(ECO_PATCHES) $(ECO_LAYOUT)
 	$(call eco_start,patch)
 	python3 $(FLOW_DIR)/eco_patch.py $(addprefix --liberty ,$(SLOW_LIBS)) \
 	    --old $(SYNTH_DIR)/$(TOP).v --new $(ECO_NETLIST) --layout $(RESULTS)/6_final.v \
-	    --max-fanout $(ECO_MAX_FANOUT) --buffer $(ECO_BUFFER_CELL) --edits $@ --report $(ECO_PATCHES)/patch.rpt
+	    --max-fanout $(ECO_MAX_FANOUT) --buffer $(ECO_BUFFER_CELL) --changed $(ROOT)/eco/changed_registers.txt \
+	    --edits $@ --report $(ECO_PATCHES)/patch.rpt
 	$(call eco_stop,patch)
 
 # ================================================================

@@ -22,12 +22,15 @@ on every pattern and then on every value of the inputs of both cones;
 its other gates are copied. EDITS.tcl lists the new nets, cells and
 registers and the pins that change, for eco_edit.tcl.
 
-An endpoint whose change shows on none of the patterns is taken as
-unchanged. Only the equivalence check of the final netlist rules that
+The registers so found, and the new ones, then drive all ones and all
+zeros on a third of the patterns each, and the comparison is repeated
+until it finds no more. An endpoint whose change shows on none of the
+patterns is taken as unchanged. Only the equivalence check of the final netlist rules that
 out.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -308,9 +311,21 @@ def instance_key(name):
 # ================================================================
 # Simulation
 # ================================================================
+# Registers whose function changed, or that are new, drive their loads
+# with all ones in the first third of the patterns and all zeros in the
+# second, every one of them at once, so that a change downstream that
+# shows only where a whole changed count is 1,023, say, is seen too
+HOT = set()
+
+
 def source_words(key, words):
     seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
-    return np.random.default_rng(seed).integers(0, 2**64, words, dtype=np.uint64, endpoint=False)
+    out = np.random.default_rng(seed).integers(0, 2**64, words, dtype=np.uint64, endpoint=False)
+    if key.rsplit("/", 1)[0] in HOT:
+        third = words // 3
+        out[:third] = ~np.uint64(0)
+        out[third:2 * third] = 0
+    return out
 
 
 def simulate(netlist, cells, words):
@@ -813,23 +828,52 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--words", type=int, default=128)
+    parser.add_argument("--words", type=int, default=384)
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--buffer", default="sg13g2_buf_2")
+    parser.add_argument("--changed", help="file of registers to take as changed, a name pattern a line")
     args = parser.parse_args()
+    args.changed_list = []
+    if args.changed:
+        for line in open(args.changed):
+            line = line.split("#", 1)[0].strip()
+            if line:
+                args.changed_list.append(line.split()[0])
 
     cells = read_liberty(args.liberty, {})
     netlists = {}
-    values = {}
     for role in ("old", "new", "layout"):
         netlist = Netlist(getattr(args, role))
         netlist.build(cells)
         netlists[role] = netlist
-        values[role] = simulate(netlist, cells, args.words)
     new, old, layout = netlists["new"], netlists["old"], netlists["layout"]
 
-    changed, added, removed = changed_endpoints(new, values["new"], layout, values["layout"], cells)
-    old_changed, old_added, old_removed = changed_endpoints(new, values["new"], old, values["old"], cells)
+    # Until no more endpoints change: each round makes the registers
+    # found so far hot and simulates again
+    rounds = 0
+    while True:
+        rounds += 1
+        values = {role: simulate(netlist, cells, args.words) for role, netlist in netlists.items()}
+        changed, added, removed = changed_endpoints(new, values["new"], layout, values["layout"], cells)
+        old_changed, old_added, old_removed = changed_endpoints(new, values["new"], old, values["old"], cells)
+        hot = {key[0] for key, _ in changed + old_changed} | {instance_key(name) for name in added | old_added}
+        if hot <= HOT:
+            break
+        HOT.update(hot)
+    # Registers that the RTL change reaches only where many bits agree,
+    # listed with their reason, are taken as changed whatever the
+    # patterns gave; a pattern that matches no register fails
+    listed = []
+    for pattern in args.changed_list:
+        keys = sorted(key for key in endpoints(new, cells) if key[1] == "D" and fnmatch.fnmatchcase(key[0], pattern))
+        if not keys:
+            raise SystemExit(f"eco_patch: the listed register {pattern} matches no register of the new netlist")
+        listed += [(key, "listed") for key in keys]
+    for key, reason in listed:
+        if key not in {k for k, _ in changed}:
+            changed.append((key, reason))
+        if key not in {k for k, _ in old_changed}:
+            old_changed.append((key, reason))
     report = []
     if removed:
         raise SystemExit(f"eco_patch: the new netlist lacks {len(removed)} layout cells, first {removed[0]}")
@@ -854,8 +898,10 @@ def main():
 
     patterns = args.words * 64
     report.append(f"patterns            {patterns}")
+    report.append(f"rounds              {rounds}")
     report.append(f"new registers       {len(added)}")
     report.append(f"changed endpoints   {len(changed)}")
+    report.append(f"listed endpoints    {len(listed)}")
     report.append(f"copied gates        {len(patch.gates)}")
     report.append(f"new nets            {len(patch.nets)}")
     report.append(f"matched nets        {len(patch.matched)}")
