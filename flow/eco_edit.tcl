@@ -56,7 +56,7 @@ proc eco_register {name master pins clock_nets reset_nets} {
 proc eco_connect {name pin net} {
     set old [eco_connect_pin [eco_find_inst $name] $pin [eco_find_net $net]]
     if {$old ne "NULL"} {
-        lappend ::released $old
+        lappend ::released [$old getName]
     }
 }
 
@@ -95,7 +95,7 @@ proc sweep {net} {
         set pin_net [$iterm getNet]
         if {$pin_net eq "NULL" || [$iterm isSpecial]} continue
         if {[$iterm isInputSignal]} {
-            lappend inputs $pin_net
+            lappend inputs [$pin_net getName]
         } elseif {[$iterm isOutputSignal]} {
             lappend outputs $pin_net
         }
@@ -107,13 +107,18 @@ proc sweep {net} {
             odb::dbNet_destroy $output
         }
     }
-    foreach input $inputs {
+    # by name: a sweep further back may have taken a net out already
+    foreach name $inputs {
+        set input [$::block findNet $name]
+        if {$input eq "NULL"} continue
         eco_touch $input
         sweep $input
     }
 }
 
-foreach net $released {
+foreach name $released {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     sweep $net
 }
 
