@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------
-.. eco_release_1_1.rst  Runs 14 to 17, release 1.1 as an ECO
+.. eco_release_1_1.rst  Runs 14 to 18, release 1.1 as an ECO
 .. ----------------------------------------------------------------
 
 ===================================================
-Runs 14 to 17: release 1.1 as an ECO on release 1.0
+Runs 14 to 18: release 1.1 as an ECO on release 1.0
 ===================================================
 
 ``make eco`` synthesizes the patched RTL with release 1.0's script and
@@ -103,12 +103,77 @@ mark in a restart cycle, no overrun report while a container is fresh)
 through ``make eco`` unchanged: 297 cells added, the same 21 gates
 swept, no router marker and the netlist proved equal to its RTL.
 
+Run 18, the full patch
+======================
+
+The patch of run 18 adds the overrun mark to the receive stores as well
+and the pointer generator's overrun term (20 new flops). Its first
+attempt stopped in the netlist edit: a gate swept behind one changed
+register had taken out a net that a later sweep still held, and the edit
+crashed on it. The sweep now follows nets by name. ``make eco`` on
+commit 370cace then ran through to the sealed GDS in 144 s, and the
+equivalence check proved the final netlist equal to the patched RTL
+(``Verdict: EQUIVALENT (exit 0)``). The size goals in the ECO's sign-off
+configuration were estimated from the patch's netlist compare before
+this run.
+
+.. table:: ECO figures of run 18
+
+   ================================  ============  ========
+   Figure                            Run 18        Estimate
+   ================================  ============  ========
+   Cells added (sign-off)            821           900
+   Cells removed, swept gates        205           300
+   Cells moved or resized            0             0
+   Nets routed again (sign-off)      2,205         2,500
+   Filler cells removed, added       1,097, 1,012  --
+   Hold delay cells                  0             --
+   ================================  ============  ========
+
+Cells added are 20 flops, 795 copied gates and 6 fan-out buffers. The
+20 new flops joined core_clk leaf nets of neighbouring store flops, each
+leaf at eight sinks or fewer, and the 16 scan chains hold 472 to 475
+flops. Sign-off's frozen, slack, electrical, placement, structure,
+equiv and antenna checks, run with ``--only`` on this layout (commit
+e379e0a), passed once the frozen table's exceptions named the 205 swept
+gates; a first try that also named the filler cells failed, because the
+check leaves fillers out of placement and fails an exception that
+matches no change. Its goals check passed the four ECO goals and could
+not measure the bench figures under ``--only``.
+
+.. table:: Release 1.0 and release 1.1, sign-off command
+
+   ==========================================  ============  ============
+   Figure                                      Release 1.0   Release 1.1
+   ==========================================  ============  ============
+   Setup slack, slow corner, every mode (ns)   +0.566        +0.566
+   Hold slack, fast corner, every mode (ns)    +0.079        +0.082
+   Standard cells placed                       47,180        47,796
+   Utilization (%)                             56.0          56.2
+   ==========================================  ============  ============
+
+The worst path of each mode is unchanged in its start and end points
+(runs/worst_paths_1_0.rst and runs/worst_paths_1_1.rst). The binding
+hold path still runs from container 2's receive read pointer into
+``u_rx_ram0``, now at +0.082 ns.
+
+.. code-block:: text
+
+   func   setup  slow_1p08V_125C  +0.5656   u_core.u_mdm_tx.tx_data[11]$_DFFE_PN0P_  mdm_tx_data[11]
+   func   hold   fast_1p32V_m40C  +0.0824   u_core.u_rx_store.g_cont[2].g_used.rptr[5]$_DFFE_PN0P_  u_core.u_rx_ram0.u_macro
+   shift  setup  slow_1p08V_125C  +0.8620   u_core.u_drop_launch.data[1]$_DFF_PN1_  drop_data[1]
+
+A CI dry run of e379e0a on a clean clone passed its four steps in 11
+minutes. On the patched copy the bench passed its five runs (33 s by the
+sign-off command's count), and the mutants check caught 26 of 30 and 17
+of 20 in control, with the survivors 3, 9, 13 and 25 of release 1.0.
+
 Not run
 =======
 
-Sign-off's DRC, LVS, grid, power, IR, clocks, crossings, corners and
-bench checks were not run on the ECO, nor the own checks of ``make
-signoff`` other than the scan shift and the floorplan and chain check
-(``make eco-scan-sim eco-check``), which passed. An endpoint
+Sign-off's DRC, LVS, grid, power, IR, clocks, crossings, corners,
+routing and record checks were not run on the layout of run 18, nor any
+own check of ``make signoff``. On run 16's layout the scan shift and the
+floorplan and chain check (``make eco-scan-sim eco-check``) passed. An endpoint
 whose change shows on none of the patch's random patterns would be left
 unchanged by the patch; only the equivalence check rules that out.

@@ -35,6 +35,7 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    15   5653b1b     ECO, slack checks    +0.566 (S)   0.000      +0.079 (S)   --          0         47,464     eco_release_1_1
    16   e9091cf     ECO, slack checks    +0.566 (S)   0.000      +0.079 (S)   --          0         47,474     eco_release_1_1
    17   (trial)     ECO, GDS sealed      +0.630       0.000      +0.100       --          0         47,456     eco_release_1_1
+   18   e379e0a     ECO, slack checks    +0.566 (S)   0.000      +0.082 (S)   --          0         47,796     eco_release_1_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -48,7 +49,7 @@ grid). runs/signoff.csv holds the main figures of run 11, written by the
 sign-off command's ``--record`` option (``make signoff
 SIGNOFF_RECORD=--record``), with its power and bench figures renewed by
 ``signoff run --only power,bench --record`` on the bench of release 1.0;
-runs 12 and 13 matched all 20 within 2%. Runs 14 to 17 are ECOs of
+runs 12 and 13 matched all 20 within 2%. Runs 14 to 18 are ECOs of
 release 1.1 on run 12's routed layout, with no global route of their own;
 their DRC column counts the router's markers, and run 17 took a changed
 patch in a scratch checkout.

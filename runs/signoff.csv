@@ -17,3 +17,16 @@ srm_chip,setup_slack_ns,0.565648
 srm_chip,synth_cells,38413
 srm_chip,timed_endpoints,70870
 srm_chip,wire_length_um,2.7803e+06
+srm_chip-eco,cell_area_um2,843954
+srm_chip-eco,core_area_um2,2.70323e+06
+srm_chip-eco,die_area_um2,5.5885e+06
+srm_chip-eco,excepted_endpoints,16095
+srm_chip-eco,exceptions,24
+srm_chip-eco,hold_slack_ns,0.082419
+srm_chip-eco,max_delays_ns,8
+srm_chip-eco,period_ns,8.333
+srm_chip-eco,power_mw,93.6618
+srm_chip-eco,setup_slack_ns,0.565648
+srm_chip-eco,synth_cells,38626
+srm_chip-eco,timed_endpoints,71050
+srm_chip-eco,wire_length_um,2.8418e+06

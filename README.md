@@ -29,6 +29,23 @@ although its verdict and every own check passed, because the target took
 only a bare "SIGNOFF PASS" as a pass. The commit after 5e6bedf mends the
 match; `make signoff` was not run again on it.
 
+**Release 1.1 is in progress** and not signed off. It makes a modem
+pause of any length recover every container: a store written onto a byte
+still unread since its last centring is marked overrun and restarts its
+container with one slip counted (doc/plan.rst, section 11). It is an ECO
+on release 1.0's routed layout, built by `make eco` from the patch in
+eco/ and judged by signoff/srm_chip_eco.toml. Run 18 (commit e379e0a,
+runs/eco_release_1_1.rst) added 821 cells with no cell of 1.0 moved,
+proved the final netlist equal to the patched RTL, and passed the
+sign-off command's frozen, slack, electrical, placement, structure,
+equiv and antenna checks, with setup +0.566 ns and hold +0.082 ns. Still
+open for 1.1: section 7.3 of the interface specification and the
+reference model are not yet rewritten for the new rule; the transmit
+pause cases of about 130 us, 200 us and 1 ms are not written; DRC, LVS,
+power, IR, the record and the own checks have not run on the ECO; and
+`make signoff` has not run on both releases. The release 1.0 figures
+below are unchanged.
+
 The RTL is frozen from commit 11a846f (doc/plan.rst, section 10). A later
 RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit; none was made since.
