@@ -389,7 +389,8 @@ builds the slot overhead. Fill above 256 + 16 bytes sends a negative
 justification (one byte more) and fill below 256 - 16 a positive one. The
 two thresholds are 32 bytes apart, beyond the fill's swing within a frame
 (Burgee-SRM design plan, section 4.2). A fill below 32 or above 480 makes
-the mapper restart the slot and count a slip.
+the mapper restart the slot and count a slip, and so does an overrun store
+whatever its fill (section 7.3).
 
 6.6 Restart of a slot
 ---------------------
@@ -438,35 +439,66 @@ of its 10-bit write and read counts. A write is never refused, so a byte
 written 512 bytes after one that is still unread takes its place. A read
 returns the byte last written to its place before the read.
 
+A container's store is marked overrun when a byte is written onto a place
+that is still unread since the container was last centred. The mark is
+cleared when the container is centred (sections 6.6 and 9.3) and by
+DP_RESET. It restarts a running container in the same way as a fill beyond
+the slip limit, whatever the 10-bit fill shows, so every pause that
+overruns a store has the same outcome, however long it lasts.
+
 While ``mdm_tx_en`` is low the mapper stops, and the add side goes on
 writing every carried container's transmit store at 765 bytes per 125 us
 (6.12 bytes per us). What a running slot does depends on the fill that the
-pause leaves, as listed below. From the centre of 256 bytes, a fill of 480
-is reached after 36.6 us and one of 512 after 41.8 us.
+pause leaves, counted as the fill when the pause begins plus the bytes
+written during it. The outcomes are listed below. From the centre of 256
+bytes, a fill of 480 is reached after 36.6 us and one of 512 after 41.8 us,
+and any longer pause overruns the store.
 
 .. table:: Transmit store after a pause
 
    ===============  ===============================================================
    Fill             Result
    ===============  ===============================================================
+   272 or less      Justifications as in section 6.5.
    273 to 480       Negative justifications, one each frame, until the fill is
                     272 or less (section 6.5).
-   481 to 512       At its next slot overhead the slot restarts (section 6.6)
-                    and counts one transmit store slip (ADD_COUNT ``16n + 10``).
-                    That frame carries pointer 1023 and 0xFF data bytes. The
-                    frames after it carry pointer 1023 until the store holds 256
-                    bytes written since the restart, among them a J1, and then
-                    the true pointer with the new data code.
-   513 to 1,023     As above. In addition, the data bytes of the slot from the
-                    end of the pause to the end of that frame are the bytes last
-                    written to the places read. These lie 512 bytes on in the
-                    VC-3 stream from those expected, and the pointer of that
-                    frame does not hold for them.
+   481 to 512       The slot restarts (section 6.6) at the first slot overhead
+                    that the mapper forms after the pause began, and counts one
+                    transmit store slip (ADD_COUNT ``16n + 10``). That frame
+                    carries pointer 1023 and 0xFF data bytes. The frames after
+                    it carry pointer 1023 until the store holds 256 bytes
+                    written since the restart, among them a J1, and then the
+                    true pointer with the new data code.
+   513 or more      The store is overrun. The slot restarts as for a fill of 481
+                    to 512 and counts exactly one transmit store slip, for any
+                    length of pause.
    ===============  ===============================================================
 
-A pause that adds 768 bytes or more (125.5 us from the centre) takes the fill
-past 1,023, and the 10-bit fill then no longer shows how far the store was
-overfilled. Such pauses are outside this specification.
+The mapper forms each word about 20 words before the modem takes it (the
+lead), since the transmit FIFO and the word registers lie between them. A
+slot overhead is decided when the mapper forms the content word that
+carries its OH0 and OH1 (content word ``4 + 2k`` for slot ``k`` of the
+frame, counted from 0, placed as in section 6.1). A running slot restarts
+at the first of its slot overheads that the mapper forms after the pause
+began. A slot overhead formed before the pause stands with its pointer, and
+the data bytes of the slot in that frame after the pause are the bytes last
+written to the places read. In an overrun store these lie a multiple of 512
+bytes on in the VC-3 stream from those expected. For most pauses this is
+the frame in which the pause begins, and the restart comes in the next
+frame. When the pause begins less than the lead before the slot's overhead
+word in the next frame, that frame also carries such bytes under its
+pointer, and the restart comes one frame later. When it begins more than
+the lead before the slot's overhead word in its own frame, which happens
+only in the first words of a frame, the slot restarts in that frame. No
+other frame carries bytes from the wrong place under a valid pointer.
+
+A slot that restarts for another reason is not overrun by the refill that
+follows, because its store is then written while nothing reads it. Such
+reasons are the container leaving or entering the carried set, MDM_RESET,
+and a J1 move in the store (section 5). That restart takes precedence and
+counts no transmit store slip, and the centring that ends it clears the
+mark. For MDM_RESET this is the rule of section 10.3 for a change that a
+reset forces.
 
 While ``mdm_rx_en`` is low the demapper writes nothing, and the pointer
 generator goes on reading every running container's receive store at the
@@ -480,11 +512,29 @@ sent as AIS-P and returns with N = 1001 (section 9.3). Between 32 and 239
 the generator sends increments, at least four frames apart, until the fill
 is 240 or more.
 
+A receive store cannot overrun while ``mdm_rx_en`` is low, because its
+reads stop when it is empty. It overruns only when its reads stop while the
+demapper goes on writing. That happens when TEL_RESET is held, or
+``add_clk`` stops, while the modem goes on sending, because the drop FIFO
+then stays full and stops the pointer generator. From the centre, such a
+stop overruns the store after 41.8 us. Until the restart, the container's
+bytes on the drop bus are the bytes last written to the places read, under
+its last pointer. The mark restarts a running container at the first
+pointer frame that the generator decides after its reads stopped. That
+pointer frame is sent as AIS-P, and the container returns with N = 1001
+(section 9.3). The container counts exactly one receive store slip
+(DROP_COUNT ``16n + 11``) for any length of stop, also when the restart
+falls in the first frame after a new data flag. The generator decides a
+pointer frame about 180 bytes before its pointer row (row 3), so a stop
+that begins within those bytes delays the restart by one pointer frame. As
+in the transmit direction, a container that is restarting for another
+reason counts no slip.
+
 A modem that loops its transmitted frames back pauses both directions at
-once. A transmit store that passes 480 then restarts its slot, and the far
-end sees pointer 1023 for the container (section 8.2), sends it as AIS-P
-(DROP_COUNT ``16n + 6`` counts once) and restarts it on the new data code
-that follows.
+once. A transmit store that passes 480 then restarts its slot, and each
+looped container counts exactly one transmit store slip. The far end sees
+pointer 1023 for the container (section 8.2), sends it as AIS-P (DROP_COUNT
+``16n + 6`` counts once) and restarts it on the new data code that follows.
 
 8 Demapper
 ==========
@@ -567,7 +617,8 @@ inverted, offset 0 is a stuff byte). The move takes effect in the pointer
 frame that carries the inverted bits, as in section 4.3, and the next
 pointer word carries the new value. Adjustments of one container are at
 least four frames apart. A latched fill below 32 or above 480 restarts a
-running container and counts a slip (counter 11).
+running container and counts a slip (counter 11), and so does an overrun
+store whatever its fill (section 7.3).
 
 9.3 Restart and AIS-P
 ---------------------
@@ -588,8 +639,9 @@ bytes and a J1 when the next pointer frame begins sends that frame with the
 new pointer and N = 1001, with no AIS-P frame between. The four
 frame spacing also holds after a new data flag, and the fill limits are not
 applied in the first frame after one, whose latched fill may predate the
-centring. A byte that the store cannot give is sent as 0x00 and counted as
-a slip (counter 11), once for each such byte.
+centring. An overrun store restarts its container in that frame too
+(section 7.3). A byte that the store cannot give is sent as 0x00 and
+counted as a slip (counter 11), once for each such byte.
 
 10 SPI register port
 ====================
@@ -729,7 +781,8 @@ lost and never counted twice. Events that arrive while the queue is full are
 lost and set IRQ_STATUS bit 6; when the queue has one free entry and both
 sources have an event, both may be lost. A read without clear changes
 nothing. State changes that a reset forces count no event and set no
-interrupt bit.
+interrupt bit. TEL_RESET does not reach the pointer generator, so a receive
+store that overruns while it is held counts its slip (section 7.3).
 Counter and trace contents are undefined after power-up. Software clears
 them by a read-and-clear of every counter, or by MBIST.
 
