@@ -192,10 +192,27 @@ def test_pauses():
     check("36.6 us reaches 480", m.transmit_pause(256, 36.6) == (479, "negative", False))
     check("41.8 us reaches 512", m.transmit_pause(256, 41.8) == (511, "restart", False))
     check("43 us laps", m.transmit_pause(256, 42.7) == (517, "restart", True))
-    check("a frame's pause is outside the rule", m.transmit_pause(256, 126.0)[1] == "unspecified")
+    check("a frame's pause overruns and restarts", m.transmit_pause(256, 126.0) == (1027, "restart", True))
+    check("135 us restarts once", m.transmit_pause_frames(300, 6750) == (1, 1))
+    check("200 us restarts once", m.transmit_pause_frames(300, 10000) == (1, 1))
+    check("1.1 ms restarts once", m.transmit_pause_frames(300, 55000) == (1, 1))
+    check("restart below the overrun", m.transmit_pause_frames(300, 2000) == (1, 1))
+    check("short pause justifies only", m.transmit_pause_frames(300, 1000) == (0, None))
+    check("pause inside the lead", m.transmit_pause_frames(6240, 10000) == (1, 2))
+    check("later slot outside the lead", m.transmit_pause_frames(6240, 10000, slot=11) == (1, 1))
+    check("slot overhead not yet formed", m.transmit_pause_frames(0, 10000, slot=11) == (1, 0))
+    check("restart for another reason counts nothing",
+          m.transmit_pause_frames(300, 10000, restarting=True) == (0, None))
     check("short receive pause moves the fill", m.receive_pause(256, 20.0) == (0, 134, "increment"))
     check("long receive pause counts each byte", m.receive_pause(256, 50.0) == (51, 0, "restart"))
     check("receive slips begin at the fill", m.receive_pause(100, 10.0) == (0, 39, "increment"))
+    check("short stop decrements", m.receive_stop(256, 20.0) == (0, "decrement", False))
+    check("stop to 481 restarts", m.receive_stop(256, 37.0) == (1, "restart", False))
+    check("stop past 512 overruns", m.receive_stop(256, 60.0) == (1, "restart", True))
+    check("long stop restarts once", m.receive_stop(256, 150.0) == (1, "restart", True))
+    check("overrun after a new data flag", m.receive_stop(256, 150.0, after_new_data=True) == (1, "restart", True))
+    check("fill limit skipped after a new data flag", m.receive_stop(256, 37.0, after_new_data=True) == (0, None, False))
+    check("restarting container counts no slip", m.receive_stop(256, 150.0, restarting=True)[:2] == (0, None))
 
 
 # ================================================================

@@ -455,6 +455,8 @@ def drop_pointer_bytes(value, new_data=False, adjust=None):
 STORE_PLACES = 512
 COUNT_MODULO = 1024
 FRAME_US = 125.0
+FRAME_WORDS = 6250
+LEAD_WORDS = 20
 
 
 class StoreRing:
@@ -489,19 +491,48 @@ def pause_bytes(pause_us):
     return int(pause_us * VC3_BYTES / FRAME_US)
 
 
+def pause_word_bytes(words):
+    """Bytes written during a pause of the given number of modem words."""
+    return words * VC3_BYTES // FRAME_WORDS
+
+
 def transmit_pause(fill, pause_us):
     """Fill after a transmit pause and what the slot does at its next overhead.
 
-    The decision is None, "negative", "restart" or "unspecified"; lapped is
-    set when the rest of the paused frame carries bytes 512 on."""
+    The fill is counted without the 10-bit limit. The decision is None,
+    "negative" or "restart"; overrun is set when a byte was written onto a
+    place still unread, and the rest of the paused frame then carries the
+    bytes last written to the places read."""
     after = fill + pause_bytes(pause_us)
-    if after >= COUNT_MODULO:
-        return after, "unspecified", False
     if after > SLIP_HIGH:
         return after, "restart", after > STORE_PLACES
     if after > STORE_CENTRE + JUSTIFY_MARGIN:
         return after, "negative", False
     return after, None, False
+
+
+def slot_overhead_word(slot, slots, frame_length=FRAME_WORDS):
+    """Frame word that carries OH0 and OH1 of the slot-th carried slot."""
+    positions = content_positions(content_words(slots), frame_length)
+    return positions[4 + 2 * slot]
+
+
+def transmit_pause_frames(start, words, frame_length=FRAME_WORDS, fill=STORE_CENTRE,
+                          slot=0, slots=12, restarting=False):
+    """Slips that a running slot counts for a pause of words that begins
+    after start words of a frame, and the frame after the paused one in
+    which the slot first carries pointer 1023 (None for no restart)."""
+    if restarting or fill + pause_word_bytes(words) <= SLIP_HIGH:
+        return 0, None
+
+    # An overhead that the mapper formed before the pause stands
+    overhead = slot_overhead_word(slot, slots, frame_length)
+    formed = start + LEAD_WORDS
+    if overhead >= formed:
+        return 1, 0
+    if frame_length + overhead >= formed:
+        return 1, 1
+    return 1, 2
 
 
 def receive_pause(fill, pause_us):
@@ -513,3 +544,19 @@ def receive_pause(fill, pause_us):
     decision = DropJustifier().decide(left)
     slips = missed + (1 if decision == "restart" else 0)
     return slips, left, decision
+
+
+def receive_stop(fill, stop_us, after_new_data=False, restarting=False):
+    """Receive store whose reads stop while the demapper goes on writing
+    (TEL_RESET held or add_clk stopped). Returns the slips counted, the
+    generator's decision at its next pointer frame and the overrun mark."""
+    held = fill + pause_bytes(stop_us)
+    overrun = held > STORE_PLACES
+    if restarting:
+        return 0, None, overrun
+    if overrun:
+        return 1, "restart", True
+    if after_new_data:
+        return 0, None, False
+    decision = DropJustifier().decide(held)
+    return (1 if decision == "restart" else 0), decision, False
