@@ -247,6 +247,21 @@ def header_case():
 
 
 # ================================================================
+# Transmit pause case
+# ================================================================
+
+TX_PAUSES = [(6750, 300), (10000, 300), (55000, 300), (10000, 6240)]
+
+
+def tx_pause_case():
+    cases = []
+    for words, start in TX_PAUSES:
+        slips, frames = m.transmit_pause_frames(start, words)
+        cases.append((words, start, slips, frames))
+    return cases
+
+
+# ================================================================
 # Output
 # ================================================================
 
@@ -291,6 +306,14 @@ def generate(directory):
         "// [47:32] word 1, [31:16] word 2, [15:0] CRC-16/CCITT.\n"
         "%012x\n" % len(headers),
         headers, 12)
+    with open(os.path.join(directory, "tx_pauses.hex"), "w") as out:
+        out.write(BANNER.format(name="tx_pauses.hex", title="Modem transmit pauses and their restarts"))
+        out.write("// One case a line: pause length in modem words, words of the frame\n"
+                  "// taken before it, transmit store slips of each running container,\n"
+                  "// frames after the paused one until pointer 1023 (first slot of a\n"
+                  "// twelve-slot frame, lead of %d words). A zero length ends the list.\n" % m.LEAD_WORDS)
+        for case in tx_pause_case() + [(0, 0, 0, 0)]:
+            out.write("%08x %08x %08x %08x\n" % case)
     return log
 
 
