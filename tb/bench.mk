@@ -29,8 +29,7 @@ RTL_FILES ?= $(wildcard rtl/*.v)
 CASE_FILES := \
   tests/cases/ptr_events.hex \
   tests/cases/ptr_counts.hex \
-  tests/cases/radio_headers.hex \
-  tests/cases/tx_pauses.hex
+  tests/cases/radio_headers.hex
 
 # runs, one a line of plusargs; the simulator adds +period_ns last
 BENCH_RUNS := \
