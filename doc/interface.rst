@@ -474,23 +474,29 @@ and any longer pause overruns the store.
                     length of pause.
    ===============  ===============================================================
 
-The mapper forms each word about 20 words before the modem takes it (the
-lead), since the transmit FIFO and the word registers lie between them. A
-slot overhead is decided when the mapper forms the content word that
-carries its OH0 and OH1 (content word ``4 + 2k`` for slot ``k`` of the
-frame, counted from 0, placed as in section 6.1). A running slot restarts
-at the first of its slot overheads that the mapper forms after the pause
-began. A slot overhead formed before the pause stands with its pointer, and
-the data bytes of the slot in that frame after the pause are the bytes last
-written to the places read. In an overrun store these lie a multiple of 512
-bytes on in the VC-3 stream from those expected. For most pauses this is
-the frame in which the pause begins, and the restart comes in the next
-frame. When the pause begins less than the lead before the slot's overhead
-word in the next frame, that frame also carries such bytes under its
-pointer, and the restart comes one frame later. When it begins more than
-the lead before the slot's overhead word in its own frame, which happens
-only in the first words of a frame, the slot restarts in that frame. No
-other frame carries bytes from the wrong place under a valid pointer.
+The mapper forms the words of a frame ahead of the modem, since the
+transmit FIFO and the word registers lie between them. A slot overhead is
+decided when the mapper forms the content word that carries its OH0 and
+OH1 (content word ``4 + 2k`` for slot ``k`` of the frame, counted from 0,
+placed as in section 6.1). A running slot restarts at the first of its
+slot overheads that the mapper forms after the pause began. A slot
+overhead formed before the pause stands with its pointer, and the data
+bytes of the slot in that frame after the pause are the bytes last written
+to the places read. In an overrun store these lie a multiple of 512 bytes
+on in the VC-3 stream from those expected. For most pauses this is the
+frame in which the pause begins, and the restart comes in the next frame.
+
+The slot overheads of frame ``N + 1`` are already formed when the modem
+has taken all but the last few words of frame ``N``. That number of words
+is the lead. A pause that begins inside a slot's lead leaves the next frame
+with such bytes under its pointer too, and the restart comes one frame
+later. The lead depends on the slot and on how many slots the frame
+carries. In a frame of two slots it is 17 words for the first slot and 15
+for the second, and in a frame of three slots it is 4 words for the third.
+A pause that begins before the mapper has formed the overheads of its own
+frame, which can happen only in the first words of a frame, restarts the
+slot in that frame. No other frame carries bytes from the wrong place under
+a valid pointer.
 
 A slot that restarts for another reason is not overrun by the refill that
 follows, because its store is then written while nothing reads it. Such

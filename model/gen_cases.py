@@ -250,7 +250,7 @@ def header_case():
 # Transmit pause case
 # ================================================================
 
-TX_PAUSES = [(6750, 300), (10000, 300), (55000, 300), (10000, 6240)]
+TX_PAUSES = [(6750, 300), (10000, 300), (50200, 300), (10000, 6240), (10501, 300)]
 
 
 def tx_pause_case():
@@ -310,8 +310,8 @@ def generate(directory):
         out.write(BANNER.format(name="tx_pauses.hex", title="Modem transmit pauses and their restarts"))
         out.write("// One case a line: pause length in modem words, words of the frame\n"
                   "// taken before it, transmit store slips of each running container,\n"
-                  "// frames after the paused one until pointer 1023 (first slot of a\n"
-                  "// twelve-slot frame, lead of %d words). A zero length ends the list.\n" % m.LEAD_WORDS)
+                  "// frames after the paused one until pointer 1023 (two-slot frame,\n"
+                  "// lead of %d words). A zero length ends the list.\n" % m.LEAD_WORDS)
         for case in tx_pause_case() + [(0, 0, 0, 0)]:
             out.write("%08x %08x %08x %08x\n" % case)
     return log

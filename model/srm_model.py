@@ -456,7 +456,7 @@ STORE_PLACES = 512
 COUNT_MODULO = 1024
 FRAME_US = 125.0
 FRAME_WORDS = 6250
-LEAD_WORDS = 20
+LEAD_WORDS = 15  # second slot of a two-slot frame
 
 
 class StoreRing:
@@ -511,28 +511,20 @@ def transmit_pause(fill, pause_us):
     return after, None, False
 
 
-def slot_overhead_word(slot, slots, frame_length=FRAME_WORDS):
-    """Frame word that carries OH0 and OH1 of the slot-th carried slot."""
-    positions = content_positions(content_words(slots), frame_length)
-    return positions[4 + 2 * slot]
-
-
 def transmit_pause_frames(start, words, frame_length=FRAME_WORDS, fill=STORE_CENTRE,
-                          slot=0, slots=12, restarting=False):
+                          restarting=False, lead=LEAD_WORDS):
     """Slips that a running slot counts for a pause of words that begins
     after start words of a frame, and the frame after the paused one in
-    which the slot first carries pointer 1023 (None for no restart)."""
+    which the slot first carries pointer 1023 (None for no restart).
+
+    The slot overheads of the next frame are formed once fewer than lead
+    words of the frame are left to take, so a pause that begins inside the
+    lead restarts the slot one frame later."""
     if restarting or fill + pause_word_bytes(words) <= SLIP_HIGH:
         return 0, None
-
-    # An overhead that the mapper formed before the pause stands
-    overhead = slot_overhead_word(slot, slots, frame_length)
-    formed = start + LEAD_WORDS
-    if overhead >= formed:
-        return 1, 0
-    if frame_length + overhead >= formed:
-        return 1, 1
-    return 1, 2
+    if frame_length - start <= lead:
+        return 1, 2
+    return 1, 1
 
 
 def receive_pause(fill, pause_us):
