@@ -17,7 +17,12 @@ srm_chip,setup_slack_ns,0.565648
 srm_chip,synth_cells,38413
 srm_chip,timed_endpoints,70870
 srm_chip,wire_length_um,2.7803e+06
+srm_chip-eco,bench_containers,9
+srm_chip-eco,bench_payload_mbps,440.64
+srm_chip-eco,bench_steady_from_ns,677902
+srm_chip-eco,bench_steady_to_ns,1.7509e+06
 srm_chip-eco,cell_area_um2,843954
+srm_chip-eco,container_payload_mbps,48.96
 srm_chip-eco,core_area_um2,2.70323e+06
 srm_chip-eco,die_area_um2,5.5885e+06
 srm_chip-eco,excepted_endpoints,16095
