@@ -85,23 +85,23 @@ OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trun
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
 # $(call signoff_release,LABEL,CONFIG,MAKE_VARS): the command, the worst
-# paths and the own checks of one release; the summary gets a section
-# and build/signoff/LABEL.failed the count of failures
+# paths and the own checks of one release; build/signoff/LABEL-summary.rpt
+# gets its section and build/signoff/LABEL.failed the count of failures
 define signoff_release
-	@mkdir -p build/signoff/$(1)-own
+	@mkdir -p build/signoff/$(1)-own && rm -f build/signoff/$(1)-summary.rpt
 	@signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) 2>&1 \
 	  | tee build/signoff/$(1).log; \
 	verdict=$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -1); \
 	{ echo; echo "release $(1): $(2)"; \
-	  printf '%-24s %s\n' signoff "$${verdict:-SIGNOFF ERROR (no verdict)}"; } >> $(SIGNOFF_SUMMARY); \
+	  printf '%-24s %s\n' signoff "$${verdict:-SIGNOFF ERROR (no verdict)}"; } >> build/signoff/$(1)-summary.rpt; \
 	failed=0; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
 	if python3 scripts/worst_paths.py build/signoff/$(1) --title "Worst paths, release $(1)" \
 	     > build/signoff/$(1)-worst_paths.rst 2> build/signoff/$(1)-own/worst-paths.log; then \
-	  printf '%-24s %s\n' worst-paths "PASS build/signoff/$(1)-worst_paths.rst" >> $(SIGNOFF_SUMMARY); \
+	  printf '%-24s %s\n' worst-paths "PASS build/signoff/$(1)-worst_paths.rst" >> build/signoff/$(1)-summary.rpt; \
 	else \
 	  failed=$$((failed + 1)); \
-	  printf '%-24s %s %s\n' worst-paths FAIL "$$(tail -1 build/signoff/$(1)-own/worst-paths.log)" >> $(SIGNOFF_SUMMARY); \
+	  printf '%-24s %s %s\n' worst-paths FAIL "$$(tail -1 build/signoff/$(1)-own/worst-paths.log)" >> build/signoff/$(1)-summary.rpt; \
 	fi; \
 	for check in $(OWN_CHECKS) $(OWN_TESTS); do \
 	  echo "==== $(1) $$check"; \
@@ -112,7 +112,7 @@ define signoff_release
 	  fi; \
 	  tail -3 build/signoff/$(1)-own/$$check.log; \
 	  printf '%-24s %s %s\n' $$check $$result "$$(grep -v '^make' build/signoff/$(1)-own/$$check.log | tail -1)" \
-	    >> $(SIGNOFF_SUMMARY); \
+	    >> build/signoff/$(1)-summary.rpt; \
 	done; \
 	echo $$failed > build/signoff/$(1).failed
 endef
@@ -124,7 +124,7 @@ endef
 signoff:
 	@mkdir -p build/signoff
 	@echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
-	@rm -f build/signoff/1.0.failed build/signoff/1.1.failed
+	@rm -f build/signoff/1.0.failed build/signoff/1.1.failed build/signoff/1.0-summary.rpt build/signoff/1.1-summary.rpt
 	-@$(MAKE) --no-print-directory final picture-final
 	-@$(MAKE) --no-print-directory eco eco-picture
 	-@$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-1.1
@@ -136,9 +136,11 @@ signoff-1.0: final picture-final
 signoff-1.1: eco eco-picture
 	$(call signoff_release,1.1,$(ECO_SIGNOFF_CONFIG),$(ECO_OWN_VARS))
 
-# Both releases must pass; a release that did not run counts as failed
+# Both releases must pass; a release that did not run counts as failed.
+# The two runs write their sections apart, since they go side by side.
 signoff-summary:
-	@echo; cat $(SIGNOFF_SUMMARY); failed=0; \
+	@cat build/signoff/1.0-summary.rpt build/signoff/1.1-summary.rpt >> $(SIGNOFF_SUMMARY) 2>/dev/null; \
+	echo; cat $(SIGNOFF_SUMMARY); failed=0; \
 	for release in 1.0 1.1; do \
 	  count=$$(cat build/signoff/$$release.failed 2>/dev/null || echo missing); \
 	  echo "release $$release: $$count failed"; \
