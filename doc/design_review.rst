@@ -13,7 +13,9 @@ from a bench run at another traffic phase. Each finding
 below gives the failing case, its severity, the fix now in the plan or the
 specification, and the test or run that covers it. Severity is high where
 data or test access is lost and medium where a figure or a count is wrong.
-Bench runs are named by their ``+test=`` argument.
+Bench runs are named by their ``+test=`` argument. Findings R17 to R23
+belong to release 1.1, and the runs that cover them are those of its
+bench (the patch in eco/), unless a row says otherwise.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -134,6 +136,41 @@ Bench runs are named by their ``+test=`` argument.
      - A J1 move early in a drop pointer frame refills the store before the next pointer row. The specification asked both for AIS-P in that frame and for the new pointer as soon as the store holds 256 bytes and a J1.
      - Section 9.3 settled: the refilled restart sends its pointer with N = 1001 at once, and AIS-P comes first only while the restart is incomplete.
      - pointer (container 2 restarted 35 us into a drop pointer frame with J1 720, 0, 534 and 535 bytes into its slot; at 534 and 535 the store refills just before and just after the setup engine reads it)
+   * - R17
+     - High
+     - A transmit pause that adds 768 bytes or more to a store wraps its 10-bit fill. Pauses of about 131 to 204 us lose 1,024 bytes of a slot with no slip counted, and longer ones alias the fill into the justification range, so a slot carries bytes from the wrong place under a valid pointer with no alarm at either end.
+     - Release 1.1: a store written onto a place still unread since its last centring is marked overrun, and the mark restarts its running slot at the next slot overhead with one slip and pointer 1023 until refilled, for any pause length (interface specification, section 7.3). Made as an ECO on release 1.0's routed layout.
+     - txpause (release 1.1): pauses of 6,750, 10,000 and 50,200 words after word 300 and 10,000 words after word 6,240, each with pointer 1023 in the model's frame, one new data code at the return and ADD_COUNT ``16n + 10`` exactly 1. On release 1.0 each case fails first on its pointer check (pointer 280 and a new data code where 1023 is due, at 1,039 us for the first case) and then on a slip count of 0
+   * - R18
+     - Low
+     - No run record gave a worst path, so the binding paths of each mode could not be read without a rerun.
+     - Every sign-off run writes the worst setup and hold path of each mode at its corner from the command's timing reports.
+     - ``make signoff`` (worst-paths step of each release); the worst paths of release 1.0 and of the ECO in the run records
+   * - R19
+     - Medium
+     - The mutant catch stood at exactly the bar, one catch rested on a single store event, and one equivalent mutant's proof was undecided in one run of eight.
+     - A transmit pause of 10,501 words, the 42.7 us pause's store geometry two laps on, catches the lane mask mutant a second time. No better test was found for another survivor (list below). The design is unchanged.
+     - txpause (the 10,501-word case fails with the lane mask ignored and passes on both releases); workload
+   * - R20
+     - High
+     - An overrun mark taken against the old read count would be set by every refill: a container entering the carried set, or one held through MDM_RESET, is written while nothing reads it, so it would restart again with a slip.
+     - The mark counts only writes since the slot's last centring, clears at centring and DP_RESET, and restarts only a running slot. Another restart cause takes precedence and counts nothing.
+     - regress (both releases): a container entering the carried set at a profile change and MDM_RESET held until every carried container is AIS-P on the drop bus, each with ADD_COUNT ``16n + 10`` exactly 0
+   * - R21
+     - High
+     - A receive store cannot wrap under a modem pause, because its reads stop at empty, so receive pause cases cannot fail on release 1.0. A receive store wraps when its reads stop while the demapper writes: TEL_RESET held, or ``add_clk`` stopped, for longer than 125 us.
+     - The receive stores carry the same overrun mark. An overrun receive store restarts its container at the next pointer frame with one slip, also in the frame after a new data flag.
+     - regress (both releases): a receive pause and a loop-back pause, each with DROP_COUNT ``16n + 11`` exactly one more than the 0x00 bytes that the drop monitor counts, and the loop-back pause with ADD_COUNT ``16n + 10`` exactly 1. rxstop (release 1.1): TEL_RESET held and ``add_clk`` stopped for 140 to 160 us, each with AIS-P at the next pointer frame, one slip and one new data flag. On release 1.0 both rxstop cases fail (no AIS-P at 1,068 us and at 2,218 us)
+   * - R22
+     - Medium
+     - The mapper decides a frame's slot overheads ahead of the pins, so the frame after a pause that starts near a frame's end can carry a valid pointer over bytes read after the overrun.
+     - Section 7.3 exempts the frames whose overheads were formed before the pause and gives the lead, measured at 17 and 15 words for the two slots of a two-slot frame. The model carries it.
+     - txpause (release 1.1): a 10,000-word pause after word 6,240 of 6,250 restarts both slots two frames after the paused one
+   * - R23
+     - Medium
+     - The ECO takes filler out of filled rows, and new flops off the scan chains would break the scan plan.
+     - Every new flop goes on a chain. The frozen table lists the 20 new flops and the 205 swept gates. Removed fillers are not listed, because the frozen check leaves filler cells out of placement and fails an exception that matches no change.
+     - Sign-off command's frozen and placement checks and the scan shift simulation of the ECO (16 chains of 472 to 475 flops)
 
 The bench itself was reworked for speed in commit 3dc923d, and the rework
 brought the following gaps to light. All but the last are closed.
@@ -190,29 +227,44 @@ relocks after each reset and the pause; a further cut would drop checks.
 The modem pause of R15 leaves these weaknesses, found while writing its
 check and not closed:
 
-* Its catch of the transmit-store lane mask mutant rests on one store
-  event in the paused frame. With other pause lengths and start points the
-  mutant was caught in about a third of the trials, while the design
-  passed in every one.
+* The transmit-store lane mask mutant is caught by the 42.7 us pause of
+  the workload run and by the 10,501-word case of the txpause run, and by
+  none of the four txpause cases that fail on release 1.0. The mutated
+  enable acts only when a byte is written into a store word whose read is
+  pending, which after a pause happens only when the fill lies within a
+  few bytes of a multiple of 512. At such fills release 1.0 restarts the
+  slot with a slip too, so no pause that fails on release 1.0 can catch
+  it. A probe counted no act of the mutated enable in those four cases.
 * The receive-store prefetch mutant survives. It drops the prefetch of the
   next word, so the store fetches that word again after each drain, within
   3 to about 10 cycles; the pointer generator reads a container at most
   once in 12 byte positions, so the refetch always ends in time and no
   byte at the pins changes (the mutant's drop bus in the pause case equals
   the design's in all 104,644 bytes).
-* A pause that overfills a transmit store by 768 bytes or more (125.5 us
-  from the centre) wraps its 10-bit fill, and pauses of about 131 to 204 us
-  lose 1,024 bytes of a slot without a transmit slip being counted. Section
-  7.3 of the interface specification leaves such pauses out; the RTL is
-  unchanged.
+* A pause that overfills a transmit store by 768 bytes or more wraps
+  release 1.0's 10-bit fill (R17). Release 1.1 closes it.
 * With twelve containers, a long receive pause sends one slip event for
   each missing byte, about 55 events per us with nine. That may overflow
   the 16-entry event queue, lose slip counts and set IRQ_STATUS bit 6.
-  Twelve is not built or tested, and the nine-container pause case only
-  bounds the receive slips (0 to 45), so a lost count there would pass.
+  Twelve is not built or tested. The nine-container pause case of the
+  workload run still only bounds the receive slips (0 to 45), so a lost
+  count there would pass. The receive and loop-back pauses of the regress
+  run compare the count exactly, for one container.
 * The pause check's overrun margin is about 5 bytes at the bench's clock
   phases; gate-level runs with other phases were not tried beyond the
   sign-off command's own netlist runs.
+* The lapped-frame check takes a byte put on the add bus 1 us or more
+  before its take as written to the store before the mapper read its
+  place. A 10,460-word pause left a store reading and writing the same
+  places, and the design then gave a byte of the earlier lap, put on the
+  bus 868 ns before its take, so the margin of 800 ns was raised to 1 us.
+  The time from the add bus to the mapper's read was not measured.
+* The mapper's lead was measured for frames of two and three slots only,
+  and the transmit pause cases carry two containers. In a frame of three
+  slots no pause start gives the same restart frame for every slot.
+* With a fault planted in the MDM_RESET case, the later receive pause of
+  the regress run reported a container stopped in mid-frame. It never
+  appears in a run without the fault, and its cause was not found.
 
 The mutant check itself varies from run to run in one place. The lost
 reset of MBIST's ``check_value`` pipeline (mutant 14) changes nothing, as
