@@ -168,12 +168,13 @@ minutes. On the patched copy the bench passed its five runs (33 s by the
 sign-off command's count), and the mutants check caught 26 of 30 and 17
 of 20 in control, with the survivors 3, 9, 13 and 25 of release 1.0.
 
-Not run
-=======
+Later runs
+==========
 
 Sign-off's DRC, LVS, grid, power, IR, clocks, crossings, corners,
-routing and record checks were not run on the layout of run 18, nor any
-own check of ``make signoff``. On run 16's layout the scan shift and the
-floorplan and chain check (``make eco-scan-sim eco-check``) passed. An endpoint
-whose change shows on none of the patch's random patterns would be left
-unchanged by the patch; only the equivalence check rules that out.
+routing and record checks, and every own check of ``make signoff``, were
+first run on the ECO's layout in runs 19 and 20, which built it again
+from scratch with no change to run 18's figures (runs/release_1_1.rst).
+An endpoint whose change shows on none of the patch's random patterns
+would be left unchanged by the patch; the equivalence check, which
+passed in runs 18, 19 and 20, rules that out.

@@ -36,6 +36,8 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    16   e9091cf     ECO, slack checks    +0.566 (S)   0.000      +0.079 (S)   --          0         47,474     eco_release_1_1
    17   (trial)     ECO, GDS sealed      +0.630       0.000      +0.100       --          0         47,456     eco_release_1_1
    18   e379e0a     ECO, slack checks    +0.566 (S)   0.000      +0.082 (S)   --          0         47,796     eco_release_1_1
+   19   1c1432b     make signoff, both   +0.566 (S)   0.000      +0.082 (S)   --          0 (S)     47,796     release_1_1
+   20   e95dd88     make signoff, both   +0.566 (S)   0.000      +0.082 (S)   --          0 (S)     47,796     release_1_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -52,4 +54,6 @@ SIGNOFF_RECORD=--record``), with its power and bench figures renewed by
 runs 12 and 13 matched all 20 within 2%. Runs 14 to 18 are ECOs of
 release 1.1 on run 12's routed layout, with no global route of their own;
 their DRC column counts the router's markers, and run 17 took a changed
-patch in a scratch checkout.
+patch in a scratch checkout. Runs 19 and 20 built release 1.0 and its ECO from
+scratch and signed off both; the row gives release 1.1's figures, and
+release 1.0's were those of run 12 in both.

@@ -15,75 +15,66 @@ built with `CONTAINERS = 9` (runs/containers.rst gives the reason).
 
 ## Status
 
-**Release 1.0 is signed off**: tag `v1.0`, commit 5e6bedf. On clean
-checkouts of that commit, `make signoff` (run 12) and `signoff run
-signoff/srm_chip.toml --release` (run 13) each built the sealed and filled
-GDS from scratch and gave SIGNOFF PASS, 30 checks passed, in the `func`,
-`shift` and `mbist` modes at the slow, typical and fast corners with
-extracted parasitics; run 12 ran DRC with the kit's extra rules too, and
-every own check and its test on a bad input passed there.
-signoff/pending is empty. The figures below come from run 12, and run 13
-gave the same; runs/release_1_0.rst records both. One fault of the
-project's own was found in run 12: `make signoff` exited with status 1
-although its verdict and every own check passed, because the target took
-only a bare "SIGNOFF PASS" as a pass. The commit after 5e6bedf mends the
-match; `make signoff` was not run again on it.
+**Release 1.1 is signed off**: tag `v1.1`, commit e95dd88. It is release
+1.0 with one functional change, made as an ECO on 1.0's routed layout: a
+modem pause of any length now recovers every container, with each loss
+counted (section Release 1.1 below). On a clean checkout of that commit,
+`make signoff` (run 20) built release 1.0 from scratch and the ECO on it,
+gave SIGNOFF PASS for both (30 checks for 1.0, and 31 for 1.1 with its
+frozen check), passed every own check and its test on a bad input for
+both, and exited with status 0 in 64 minutes. signoff/pending is empty.
+runs/release_1_1.rst records the run.
 
-**Release 1.1 is in progress** and not signed off. It makes a modem
-pause of any length recover every container: a store written onto a byte
-still unread since its last centring is marked overrun and restarts its
-container with one slip counted (doc/plan.rst, section 11). It is an ECO
-on release 1.0's routed layout, built by `make eco` from the patch in
-eco/ and judged by signoff/srm_chip_eco.toml. Run 18 (commit e379e0a,
-runs/eco_release_1_1.rst) added 821 cells with no cell of 1.0 moved,
-proved the final netlist equal to the patched RTL, and passed the
-sign-off command's frozen, slack, electrical, placement, structure,
-equiv and antenna checks, with setup +0.566 ns and hold +0.082 ns. Still
-open for 1.1: section 7.3 of the interface specification and the
-reference model are not yet rewritten for the new rule; the transmit
-pause cases of about 130 us, 200 us and 1 ms are not written; DRC, LVS,
-power, IR, the record and the own checks have not run on the ECO; and
-`make signoff` has not run on both releases. The release 1.0 figures
-below are unchanged.
+**Release 1.0** stays signed off: tag `v1.0`, commit 5e6bedf, by runs 12
+(`make signoff`) and 13 (`signoff run signoff/srm_chip.toml --release`),
+and it is still built by `make final` from the same RTL, bench and
+scripts. Run 12 found one fault of the project's own: `make signoff`
+exited with status 1 after a passing run, since it took only a bare
+"SIGNOFF PASS" as a pass. The commit after 5e6bedf mended the match, and
+run 20 shows the mended target exiting with status 0.
 
-The RTL is frozen from commit 11a846f (doc/plan.rst, section 10). A later
-RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit; none was made since.
+The figures in this README come from run 20 (commit e95dd88) for release
+1.1 and from run 12 (commit 5e6bedf) for release 1.0; run 20 gave the
+same layout, timing, power and check figures for release 1.0.
+
+The RTL is frozen from commit 11a846f (doc/plan.rst, section 10). The one
+RTL change since is release 1.1's patch in eco/, for review finding R17
+and the cases that fail on release 1.0.
 
 The targets of the specification are listed below against the measured
 results.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 |
-| Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 |
-| core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script |
-| core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script |
-| Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script |
-| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 |
-| Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 |
-| Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 |
-| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 |
-| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 12, bench `+test=workload` |
-| Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst |
-| Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 12 |
-| Utilization | at most the placement density, 62% | 56.0% | 12 |
-| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 |
-| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.62% at 1.0 x (limit 1.6%) | 12 |
-| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 |
-| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 |
-| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation |
-| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state |
-| MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 |
-| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 |
-| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst |
-| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) |
+|---|---|---|---|---|
+| Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 | +0.566 ns |
+| Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 | +0.082 ns |
+| core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script | 3.273 ns |
+| core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script | 0.381 ns |
+| Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script | 0.823 to 0.910 ns |
+| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass |
+| Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 | no global route of its own (ECO); 0 router markers, 0 antenna violations |
+| Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 | met |
+| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 | 11 of 11 items |
+| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 12, bench `+test=workload` | 48.96 Mb/s (440.64 over 9) |
+| Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst | 9 |
+| Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 12 | 38,626 synthesized cells, 47,796 placed |
+| Utilization | at most the placement density, 62% | 56.0% | 12 | 56.2% |
+| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 | 93.7 mW |
+| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.62% at 1.0 x (limit 1.6%) | 12 | VDD 1.685%, VSS 1.080% at 1.25 x peak; sign-off 0.62% |
+| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 | within 50% everywhere |
+| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 | within 50% on all 732 trunk nets |
+| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation | 16 chains of 472 to 475 flops shift 0011 whole |
+| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state | 1,275 RTL registers and 7,585 netlist flops known from 100 ns |
+| MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault | as release 1.0 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control |
+| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 | 98.8% lines, 97.3% branches |
+| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it |
+| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff | 9 of 9 views agree |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check |
 
 The power figures rest on the workload's activity, simulated without cell
 delays, so glitch power is left out; the IR and EM reports give the load
-at which their limits would be reached. The bench's four runs take 30 s
+at which their limits would be reached. Release 1.0's four bench runs take 30 s
 together by the sign-off command's count on a quiet machine and over 40 s
 with the machine loaded, since the command runs them side by side. The
 design review lists one gap in the bench that is still open, a mapper
@@ -118,6 +109,66 @@ Left outside the sign-off, and written down where named:
   models of the `shift` and `mbist` modes were not analysed
   (doc/integration.rst, section 8).
 
+## Release 1.1
+
+Release 1.1 makes a modem pause of any length recover every container.
+In release 1.0 a transmit pause that added 768 bytes or more to a store
+wrapped its 10-bit fill: pauses of about 131 to 204 us lost 1,024 bytes
+of a slot with no slip counted, and longer ones could carry bytes from the
+wrong place under a valid pointer (design review, finding R17). In
+release 1.1 a store written onto a place still unread since its last
+centring is marked overrun. The mark restarts the running slot at its next
+slot overhead with one transmit store slip, and pointer 1023 is sent until
+the store is refilled, whatever the pause's length. The receive stores
+carry the same mark, for a TEL_RESET held or an `add_clk` stopped longer
+than 125 us while the modem sends. The interface specification, section
+7.3, and the reference model give the rule, the precedence of other
+restarts and the mapper's lead.
+
+![Routed srm_chip, release 1.1: the ECO on release 1.0's layout](doc/images/srm_chip_1_1_routed.png)
+
+Release 1.1 is an ECO on release 1.0's routed layout. `make eco` applies
+the patch in eco/ to a copy of the RTL and bench, synthesizes the changed
+logic, places its cells in free sites with no cell of 1.0 moved, puts
+every new flop on a scan chain, routes the touched nets and then fills,
+seals and writes the GDS as for 1.0. signoff/srm_chip_eco.toml judges it
+with the same locked limits and a frozen table from 1.0's routed layout.
+
+| Item | |
+|---|---|
+| Version | 1.1, tag `v1.1` |
+| Commit | e95dd88 |
+| Signed off | the sealed, filled GDS of the ECO, built on release 1.0's routed layout from that commit: SIGNOFF PASS with signoff/srm_chip_eco.toml in `make signoff` (run 20), every own check and its test passing |
+| ECO | 821 cells added (20 flops, 795 gates, 6 buffers), 205 removed, 0 moved or resized, 2,205 nets routed again; final netlist proved equal to the patched RTL |
+| New flops | on core_clk leaf nets of neighbouring store flops, and on the scan chains, now 472 to 475 flops each |
+| Timing | setup +0.566 ns (slow), hold +0.082 ns (fast), every mode; same worst paths as 1.0 |
+| Tests that fail on 1.0 | txpause (transmit pauses of 135 us, 200 us and 1 ms, and one inside the mapper's lead) and rxstop (TEL_RESET held, `add_clk` stopped) |
+| Open | none in signoff/pending |
+
+Left outside the sign-off, and written down where named:
+
+- The mutant catch stays at the bar, 26 of 30, with release 1.0's four
+  survivors. No better test was found for any of them, so one undecided
+  proof (mutant 14, one run in eight before) can still fail CI on an
+  unchanged commit (design review, finding R19).
+- The transmit-store lane mask mutant is caught by the workload's 42.7 us
+  pause and by the 10,501-word txpause case, and not by the four txpause
+  cases that fail on release 1.0. At their fills the mutated enable never
+  acts, and at the fills where it acts release 1.0 restarts with a slip
+  as well (design review, weaknesses of the modem pause).
+- The bench's seven runs took 47 s by the sign-off command's count in
+  run 20, with release 1.0's sign-off beside it, and 35.8 s and 36.9 s
+  with no other run.
+- The mapper's lead was measured in frames of two and three slots, and
+  the transmit pause cases carry two containers. The lapped-frame check
+  takes 1 us as the longest time from the add bus to the mapper's read,
+  which was not measured.
+- The frozen table lists the 20 new flops and the 205 swept gates but not
+  the filler cells taken out, because the frozen check leaves fillers out
+  of placement and fails an exception that matches no change.
+- The nine-container pause of the workload run still only bounds its
+  receive slips; the regress run compares them exactly for one container.
+
 ## Using it
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
@@ -127,8 +178,9 @@ synthesis, layout, simulation and equivalence tools named in tools/
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants`, the layout flow through placement with its checks and the equivalence proof, and `signoff run --early` on the placed layout |
-| `make signoff` | The whole layout, the sign-off command in every mode and corner, then the own checks below and their tests on bad inputs; summary in build/signoff/summary.rpt (about two hours) |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched copy, the layout flow through placement with its checks and the equivalence proof, and `signoff run --early` on the placed layout |
+| `make signoff` | Release 1.0's whole layout and release 1.1's ECO on it, the sign-off command in every mode and corner for each with its own configuration, then the own checks below and their tests on bad inputs for each; summary of both in build/signoff/summary.rpt (about an hour) |
+| `make eco` | Release 1.1: the patch in eco/ on a copy of the RTL and bench, the changed logic as an ECO on release 1.0's routed layout, to its sealed, filled GDS in build/flow/results/ihp-sg13g2/srm_chip/eco |
 | `make sim` | Every bench run on the RTL |
 | `make cases` | Case files in tests/cases from the reference model in model/ |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, and through the sealed GDS, in build/flow |
@@ -154,5 +206,7 @@ synthesis, layout, simulation and equivalence tools named in tools/
 - runs/runs.rst: the table of layout runs, with a record of each;
   runs/signoff.csv holds the main sign-off figures of run 11, with the
   power and bench figures of release 1.0's bench (`--record` with
-  `--only power,bench`); runs 12 and 13 matched them.
+  `--only power,bench`), and those of release 1.1's configuration
+  (`srm_chip-eco`) from run 18 and its bench; runs 12, 13 and 20 matched
+  them.
 - signoff/pending: what is not met yet, with its figure.
