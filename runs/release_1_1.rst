@@ -139,6 +139,18 @@ The new runs of release 1.1's bench were also run on release 1.0's RTL
    regress, all cases                           pass                                                        pass
    ===========================================  ==========================================================  ===========
 
+The runs on release 1.0 used the bench of the patched copy
+(build/eco/src after ``make eco-src``) with ``RTL_FILES`` set to release
+1.0's RTL, for example ``make sim-one TEST=txpause
+RTL_FILES="$(echo /tmp/rtl10/rtl/*.v)"`` run in the copy, and
+``+case=N`` runs one txpause case alone.
+
+The regress run's new check that MDM_RESET is not released before every
+carried container shows AIS-P was seen to fail on a bench with the reset
+held a fixed 20 us: it reported each of containers 0 to 7 at 696 us. The
+loop-back pause's check of exactly one transmit store slip was not seen
+to fail on a bad input.
+
 The first four txpause cases are the tests of the change. The 10,501-word
 case catches the transmit-store lane mask mutant, which none of the other
 four can: at their fills the mutated enable never acts (a probe counted
