@@ -139,10 +139,10 @@ The new runs of release 1.1's bench were also run on release 1.0's RTL
    regress, all cases                           pass                                                        pass
    ===========================================  ==========================================================  ===========
 
-The runs on release 1.0 used the bench of the patched copy
-(build/eco/src after ``make eco-src``) with ``RTL_FILES`` set to release
-1.0's RTL, for example ``make sim-one TEST=txpause
-RTL_FILES="$(echo /tmp/rtl10/rtl/*.v)"`` run in the copy, and
+The runs on release 1.0 were made in a checkout of commit fbfab6f with
+the patch applied (``git apply eco/srm_1_1.patch``) and the case file
+copied in, with ``RTL_FILES`` set to release 1.0's RTL, for example
+``make sim-one TEST=txpause RTL_FILES="$(echo /tmp/rtl10/rtl/*.v)"``.
 ``+case=N`` runs one txpause case alone.
 
 The regress run's new check that MDM_RESET is not released before every
