@@ -148,8 +148,11 @@ copied in, with ``RTL_FILES`` set to release 1.0's RTL, for example
 The regress run's new check that MDM_RESET is not released before every
 carried container shows AIS-P was seen to fail on a bench with the reset
 held a fixed 20 us: it reported each of containers 0 to 7 at 696 us. The
-loop-back pause's check of exactly one transmit store slip was not seen
-to fail on a bad input.
+loop-back pause's check of exactly one transmit store slip failed on a
+copy of release 1.1's RTL whose mapper counts no slip for an overrun store
+(``slip_event`` taken only when the fill is not 1,023): at 1,490 us it
+reported container 0's count as 0, expected 1, and the same for every
+looped container after it.
 
 The first four txpause cases are the tests of the change. The 10,501-word
 case catches the transmit-store lane mask mutant, which none of the other
