@@ -1,9 +1,15 @@
 # ----------------------------------------------------------------
-# srm_chip_common.toml  Sign-off settings shared by releases 1.0 and 1.1
+# srm_chip_common.toml  Sign-off settings shared by every release
 # ----------------------------------------------------------------
 # Modes, macros, crossings, corners and the scan and pin timing that
-# follow the implementation. srm_chip.toml (release 1.0) and
-# srm_chip_eco.toml (release 1.1, the ECO on 1.0's layout) include it.
+# follow the implementation. srm_chip.toml (release 1.0),
+# srm_chip_eco.toml (release 1.1, the ECO on 1.0's layout) and
+# srm_chip12.toml (release 2.0) include it.
+
+# Every tool gets three times its default time-out. At this size a
+# mutant's equivalence proof took about a minute, so the default left
+# one equivalent mutant undecided in one run of eight.
+patience = 3
 
 # ----------------------------------------------------------------
 # Modes
