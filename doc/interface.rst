@@ -779,16 +779,44 @@ The codes are given below. Unlisted counters stay 0.
    0xC3    --                                               Radio frames received in SYNC with a good header
    ======  ===============================================  =========================================
 
-Events enter a 16-entry queue and are counted by a read-modify-write
-pipeline on the SRAM. An event is counted in exactly one read: a
-read-and-clear returns every event that reached the counter before it, and
-an event that meets it in the pipeline is counted after the clear, never
-lost and never counted twice. Events that arrive while the queue is full are
-lost and set IRQ_STATUS bit 6; when the queue has one free entry and both
-sources have an event, both may be lost. A read without clear changes
-nothing. State changes that a reset forces count no event and set no
-interrupt bit. TEL_RESET does not reach the pointer generator, so a receive
-store that overruns while it is held counts its slip (section 7.3).
+The counters of a direction are updated by a read-modify-write pipeline
+on its SRAM, which starts one update every two core cycles (60 M/s).
+Receive store slips (DROP_COUNT ``16n + 11``) are gathered in a pending
+count for each container, and one update adds a container's whole pending
+count to its counter. Every other event, transmit store slips among them,
+enters a 32-entry queue and takes an update of its own. While both have
+work, updates go in turn to the queue and to the pending counts, which are
+visited container by container. A register read takes the next update
+ahead of both.
+
+A pending count holds up to 15 slips. A container has at most one byte in
+twelve of the drop bus, so its pending count stays well below that limit
+even when every byte of the bus is a slip (77.76 M events/s, above the
+73.4 M/s of a receive pause at twelve containers). The queue holds the
+largest burst of the other events, a pointer event of every container at
+its H1 together with the events of a radio header. The counters therefore
+count every event at 9 to 12 containers, for any pause length and any
+profile.
+
+An event is counted when its update starts, and a read starts in the
+pipeline in the same way. A read-and-clear returns every event counted
+before it. Events still in the queue or in a pending count when the read
+starts are counted after the clear, as are events that meet the read in
+the pipeline, so each event is in exactly one read-and-clear and none is
+lost or counted twice. Every event is counted within 2 us of leaving its
+source, so a read-and-clear whose command ends 2 us or more after an event
+includes it unless an earlier read-and-clear did. A read without clear
+changes nothing. A counter saturates at 0xFFFFFFFF, also when one update
+adds several slips.
+
+The queue and the pending counts are reset by ``rst_n`` alone, so
+TEL_RESET, MDM_RESET and DP_RESET lose no event that has reached the
+counters. IRQ_STATUS bit 6 is set when an event is lost because it finds
+the queue full or its pending count at 15. The chip's own event rates cause
+neither, so the bit marks a fault. State changes that a reset forces count
+no event and set no interrupt bit. TEL_RESET does not reach the pointer
+generator, so a receive store that overruns while it is held counts its
+slip (section 7.3).
 Counter and trace contents are undefined after power-up. Software clears
 them by a read-and-clear of every counter, or by MBIST.
 

@@ -217,6 +217,89 @@ def test_pauses():
 
 
 # ================================================================
+# Event counters
+# ================================================================
+
+def header_and_h1_burst(start):
+    """Events of a radio header that drops every container, with a pointer
+    event of every container at its H1 in the same cycles."""
+    burst = [(start, 0, 0xC0), (start + 1, 0, 0xC1)]
+    burst += [(start + 2 + n, 0, (n << 4) | 5) for n in range(12)]
+    burst += [(start + 14 + k, 0, (k << 4) | k % 4) for k in range(4)]
+    burst += [(start + 3 + 2 * n, 1, (n << 4) | 8) for n in range(12)]
+    return burst
+
+
+def test_counters():
+    slip = m.EV_RECEIVE_SLIP
+    latency = int(m.COUNT_LATENCY_US * m.CORE_MHZ)
+
+    counters, given = m.receive_pause_slips(200.0)
+    check("200 us receive pause at twelve loses no count",
+          all(counters.counts[(n << 4) | slip] == given[n] for n in range(12)) and counters.lost == 0)
+    check("200 us receive pause sets no overflow", not counters.overflow)
+    check("200 us receive pause slips counted within the latency", counters.max_latency <= latency)
+
+    counters, given = m.receive_pause_slips(200.0, bus_mhz=m.CORE_MHZ)
+    check("a slip on every core cycle loses no count",
+          sum(counters.counts) == sum(given) and counters.max_pending < m.PENDING_MAX)
+
+    bursts = []
+    for start in range(1000, 24000, 6000):
+        bursts += header_and_h1_burst(start)
+    counters, given = m.receive_pause_slips(200.0, bursts=bursts)
+    check("bursts during a receive pause lose no count",
+          sum(counters.counts) == sum(given) + len(bursts) and counters.lost == 0)
+    check("bursts during a receive pause stay within the queue", counters.max_queue < m.QUEUE_ENTRIES)
+    check("bursts during a receive pause counted within the latency", counters.max_latency <= latency)
+
+    counters, given = m.receive_pause_slips(200.0, containers=9, bursts=bursts)
+    check("200 us receive pause at nine loses no count",
+          all(counters.counts[(n << 4) | slip] == given[n] for n in range(9)) and counters.lost == 0)
+
+    counters, given = m.receive_pause_slips(200.0, gather=False, queue_entries=16)
+    check("a queue alone loses slips at twelve", counters.lost > 0 and counters.overflow)
+
+    # read-and-clear that meets pending slips
+    counters = m.EventCounters()
+    address = (4 << 4) | slip
+    counters.counts[address] = 100
+    for cycle in range(24):
+        counters.step([(1, address)] if cycle % 2 == 0 else [],
+                      read=(address, True) if cycle == 11 else None)
+    first = counters.results[0]
+    waiting = counters.pending[4]
+    counters.drain()
+    counters.step(read=(address, True))
+    counters.drain()
+    check("read-and-clear meets pending slips", waiting > 0 and first < 112)
+    check("pending slips counted in the next read", first + counters.results[1] == 112)
+
+    # soft resets keep pending slips, rst_n clears them
+    counters = m.EventCounters()
+    for n in range(12):
+        counters.step([(1, (n << 4) | slip), (0, (n << 4) | 5)])
+    counters.soft_reset()
+    counters.drain()
+    check("soft reset keeps pending counts",
+          all(counters.counts[(n << 4) | slip] == 1 and counters.counts[(n << 4) | 5] == 1 for n in range(12)))
+    counters = m.EventCounters()
+    for n in range(12):
+        counters.step([(1, (n << 4) | slip)])
+    counters.reset()
+    counters.drain()
+    check("rst_n clears pending counts", sum(counters.counts) == 0)
+
+    # saturation of a gathered update
+    counters = m.EventCounters()
+    counters.counts[address] = m.COUNTER_MAX - 1
+    for _ in range(3):
+        counters.step([(1, address)])
+    counters.drain()
+    check("gathered slips saturate the counter", counters.counts[address] == m.COUNTER_MAX)
+
+
+# ================================================================
 # Case files
 # ================================================================
 
@@ -245,6 +328,7 @@ def main():
     test_slot_pointer()
     test_justifier()
     test_pauses()
+    test_counters()
     test_cases(args.cases)
     failed = sum(1 for _, ok in results if not ok)
     print("%d passed, %d failed" % (len(results) - failed, failed))

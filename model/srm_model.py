@@ -552,3 +552,154 @@ def receive_stop(fill, stop_us, after_new_data=False, restarting=False):
         return 0, None, False
     decision = DropJustifier().decide(held)
     return (1 if decision == "restart" else 0), decision, False
+
+
+# ================================================================
+# Event counters
+# ================================================================
+
+COUNTER_MAX = 0xFFFFFFFF
+QUEUE_ENTRIES = 32
+PENDING_MAX = 15
+EV_RECEIVE_SLIP = 11
+CORE_MHZ = 120.0
+DROP_BUS_MHZ = 77.76
+COUNT_LATENCY_US = 2.0
+
+
+class EventCounters:
+    """One direction's counters, cycle by cycle in core cycles.
+
+    Updates and reads take effect in the order in which they start, which
+    is what the pipeline's bypass gives. An update may start in a cycle
+    when none started one or three cycles before. Slips of slip_code from
+    port 1 gather in a pending count per container; every other event
+    waits in the queue."""
+
+    def __init__(self, containers=12, slip_code=EV_RECEIVE_SLIP, gather=True,
+                 queue_entries=QUEUE_ENTRIES):
+        self.containers = containers
+        self.slip_code = slip_code
+        self.gather = gather
+        self.queue_entries = queue_entries
+        self.counts = [0] * 256
+        self.reset()
+
+    def reset(self):
+        """rst_n: queue, pending counts and pipeline cleared, SRAM kept."""
+        self.pending = [0] * self.containers
+        self.pending_since = [[] for _ in range(self.containers)]
+        self.queue = []
+        self.read_request = None
+        self.scan = 0
+        self.queue_turn = True
+        self.started = [False, False, False]
+        self.lost = 0
+        self.overflow = False
+        self.results = []
+        self.cycle = 0
+        self.max_pending = 0
+        self.max_queue = 0
+        self.max_latency = 0
+
+    def soft_reset(self):
+        """TEL_RESET, MDM_RESET or DP_RESET: the counters are not reset."""
+
+    def _add(self, address, amount):
+        self.counts[address] = min(COUNTER_MAX, self.counts[address] + amount)
+
+    def _take(self, port, address):
+        container, code = address >> 4, address & 0xF
+        if self.gather and port == 1 and code == self.slip_code and container < self.containers:
+            if self.pending[container] == PENDING_MAX:
+                self.lost += 1
+                self.overflow = True
+                return
+            self.pending[container] += 1
+            self.pending_since[container].append(self.cycle)
+            self.max_pending = max(self.max_pending, self.pending[container])
+            return
+        if len(self.queue) == self.queue_entries:
+            self.lost += 1
+            self.overflow = True
+            return
+        self.queue.append((address, self.cycle))
+        self.max_queue = max(self.max_queue, len(self.queue))
+
+    def step(self, events=(), read=None):
+        """One core cycle. events holds (port, address) pairs, at most one a
+        port; read is (address, clear) for a register read request."""
+        free = not self.started[0] and not self.started[2]
+        want_flush = self.gather and self.pending[self.scan] > 0
+        start = None
+        if free and self.read_request is not None:
+            start = "read"
+        elif free and self.queue and (self.queue_turn or not want_flush):
+            start = "event"
+        elif free and want_flush:
+            start = "flush"
+
+        if start == "read":
+            address, clear = self.read_request
+            self.results.append(self.counts[address])
+            if clear:
+                self.counts[address] = 0
+            self.read_request = None
+        elif start == "event":
+            address, since = self.queue.pop(0)
+            self._add(address, 1)
+            self.max_latency = max(self.max_latency, self.cycle - since)
+            self.queue_turn = False
+        elif start == "flush":
+            container = self.scan
+            self._add((container << 4) | self.slip_code, self.pending[container])
+            self.max_latency = max(self.max_latency, self.cycle - self.pending_since[container][0])
+            self.pending[container] = 0
+            self.pending_since[container] = []
+            self.queue_turn = True
+        if self.gather and (not want_flush or start == "flush"):
+            self.scan = (self.scan + 1) % self.containers
+
+        for port, address in events:
+            self._take(port, address)
+        if read is not None:
+            self.read_request = read
+        self.started = [start is not None] + self.started[:2]
+        self.cycle += 1
+
+    def drain(self, cycles=1000):
+        for _ in range(cycles):
+            self.step()
+
+    def waiting(self):
+        return len(self.queue) + sum(self.pending)
+
+
+def receive_pause_slips(pause_us, containers=12, bus_mhz=DROP_BUS_MHZ, gather=True,
+                        queue_entries=QUEUE_ENTRIES, bursts=()):
+    """Counters under a receive pause that empties every container's store:
+    each drop bus byte of a carried container is a slip, at bus_mhz, byte
+    k of the bus belonging to container k mod 12. bursts lists (cycle,
+    port, address) events of other sources. Returns the counters and the
+    slips given to each container."""
+    counters = EventCounters(containers, gather=gather, queue_entries=queue_entries)
+    given = [0] * containers
+    extra = {}
+    for cycle, port, address in bursts:
+        extra.setdefault(cycle, []).append((port, address))
+    cycles = int(pause_us * CORE_MHZ)
+    phase = 0.0
+    position = 0
+    for cycle in range(cycles):
+        events = list(extra.get(cycle, []))
+        phase += bus_mhz / CORE_MHZ
+        if phase >= 1.0:
+            phase -= 1.0
+            container = position % 12
+            position += 1
+            if container < containers and all(port != 1 for port, _ in events):
+                given[container] += 1
+                events.append((1, (container << 4) | EV_RECEIVE_SLIP))
+        counters.step(events)
+    counters.drain()
+    return counters, given
