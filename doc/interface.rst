@@ -476,7 +476,8 @@ and any longer pause overruns the store.
 
 The mapper forms the words of a frame ahead of the modem, since the
 transmit FIFO and the word registers lie between them. A slot overhead is
-decided when the mapper forms the content word that carries its OH0 and
+decided when the mapper reads the slot's store fill and J1 distance, just
+after it forms the content word before the one that carries its OH0 and
 OH1 (content word ``4 + 2k`` for slot ``k`` of the frame, counted from 0,
 placed as in section 6.1). A running slot restarts at the first of its
 slot overheads that the mapper forms after the pause began. A slot
@@ -486,17 +487,42 @@ to the places read. In an overrun store these lie a multiple of 512 bytes
 on in the VC-3 stream from those expected. For most pauses this is the
 frame in which the pause begins, and the restart comes in the next frame.
 
-The slot overheads of frame ``N + 1`` are already formed when the modem
-has taken all but the last few words of frame ``N``. That number of words
-is the lead. A pause that begins inside a slot's lead leaves the next frame
-with such bytes under its pointer too, and the restart comes one frame
-later. The lead depends on the slot and on how many slots the frame
-carries. In a frame of two slots it is 17 words for the first slot and 15
-for the second, and in a frame of three slots it is 4 words for the third.
-A pause that begins before the mapper has formed the overheads of its own
-frame, which can happen only in the first words of a frame, restarts the
-slot in that frame. No other frame carries bytes from the wrong place under
-a valid pointer.
+The first slot overheads of frame ``N + 1`` are already decided when the
+modem has taken all but the last few words of frame ``N``. That number of
+words is the slot's lead. A pause that begins with no more words of frame
+``N`` left than the lead leaves frame ``N + 1`` with such bytes under the
+slot's pointer too, and the restart comes one frame later. The later slots
+of a large frame are decided only after the modem has taken the first words
+of their own frame, and their lead is given as the negative of that number.
+A pause that begins before that many words of the frame are taken restarts
+the slot in that frame. No other frame carries bytes from the wrong place
+under a valid pointer.
+
+The lead of each slot, in slot order, is listed below by the number of
+slots in the frame, for ``F`` of 6,250 words. It was measured in simulation
+by pauses of 100 words begun at every word from 24 before the end of a
+frame to 16 after its start, noting for each slot whether its overheads
+were decided before the pause ended. The pause cases at two and twelve
+slots restart each slot in the frame that the table gives.
+
+.. table:: Mapper's lead in words, F = 6,250
+
+   =====  =========================================================
+   Slots  Lead of slot 0, 1, 2 and on
+   =====  =========================================================
+   1      17
+   2      17, 15
+   3      17, 15, 4
+   4      17, 15, 6, -2
+   5      17, 15, 8, 2, -5
+   6      17, 15, 9, 4, -2, -7
+   7      17, 15, 10, 5, 1, -4, -9
+   8      17, 15, 10, 6, 2, -2, -6, -10
+   9      17, 15, 11, 7, 4, -1, -4, -7, -11
+   10     17, 15, 11, 8, 5, 2, -2, -5, -8, -11
+   11     17, 15, 12, 9, 6, 3, -1, -3, -6, -9, -12
+   12     17, 15, 12, 9, 6, 4, 1, -2, -4, -7, -10, -13
+   =====  =========================================================
 
 A slot that restarts for another reason is not overrun by the refill that
 follows, because its store is then written while nothing reads it. Such

@@ -261,6 +261,24 @@ def tx_pause_case():
     return cases
 
 
+# Release 2.0 adds the 10,460-word pause on the two-slot frame and one that
+# begins inside the leads of the first three slots of a twelve-slot frame.
+# Slots are added, never dropped, between cases, so that no container has
+# to leave the carried set during the run.
+TX_PAUSES_12 = [(words, start, 2) for words, start in TX_PAUSES] + [(10460, 300, 2), (10000, 6239, 12)]
+
+
+def tx_pause_case_12():
+    cases = []
+    for words, start, slots in TX_PAUSES_12:
+        slips, restarts = m.transmit_pause_restarts(start, words, slots)
+        packed = 0
+        for order, frame in enumerate(restarts):
+            packed |= frame << (2 * order)
+        cases.append((words, start, slips, slots, packed))
+    return cases
+
+
 # ================================================================
 # Output
 # ================================================================
@@ -314,6 +332,15 @@ def generate(directory):
                   "// lead of %d words). A zero length ends the list.\n" % m.LEAD_WORDS)
         for case in tx_pause_case() + [(0, 0, 0, 0)]:
             out.write("%08x %08x %08x %08x\n" % case)
+    with open(os.path.join(directory, "tx_pauses_12.hex"), "w") as out:
+        out.write(BANNER.format(name="tx_pauses_12.hex", title="Modem transmit pauses at up to twelve slots"))
+        out.write("// One case a line: pause length in modem words, words of the frame\n"
+                  "// taken before it, transmit store slips of each running container,\n"
+                  "// slots in the frame (cases of one slot count together), and two bits\n"
+                  "// a slot in slot order giving the frame after the paused one in which\n"
+                  "// the slot first carries pointer 1023. A zero length ends the list.\n")
+        for case in tx_pause_case_12() + [(0, 0, 0, 0, 0)]:
+            out.write("%08x %08x %08x %08x %08x\n" % case)
     return log
 
 

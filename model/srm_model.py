@@ -458,6 +458,25 @@ FRAME_US = 125.0
 FRAME_WORDS = 6250
 LEAD_WORDS = 15  # second slot of a two-slot frame
 
+# Lead of each slot overhead, in slot order, by slots in the frame (F of
+# 6,250 words): words of the previous frame left to take when the mapper
+# reads the slot's store. A negative lead is a number of words of the
+# slot's own frame that the modem has taken by then.
+SLOT_LEADS = {
+    1: (17,),
+    2: (17, 15),
+    3: (17, 15, 4),
+    4: (17, 15, 6, -2),
+    5: (17, 15, 8, 2, -5),
+    6: (17, 15, 9, 4, -2, -7),
+    7: (17, 15, 10, 5, 1, -4, -9),
+    8: (17, 15, 10, 6, 2, -2, -6, -10),
+    9: (17, 15, 11, 7, 4, -1, -4, -7, -11),
+    10: (17, 15, 11, 8, 5, 2, -2, -5, -8, -11),
+    11: (17, 15, 12, 9, 6, 3, -1, -3, -6, -9, -12),
+    12: (17, 15, 12, 9, 6, 4, 1, -2, -4, -7, -10, -13),
+}
+
 
 class StoreRing:
     """One container's store: 512 byte places, 10-bit write and read counts."""
@@ -525,6 +544,28 @@ def transmit_pause_frames(start, words, frame_length=FRAME_WORDS, fill=STORE_CEN
     if frame_length - start <= lead:
         return 1, 2
     return 1, 1
+
+
+def transmit_pause_restarts(start, words, slots, frame_length=FRAME_WORDS, fill=STORE_CENTRE):
+    """Slips that each running slot counts for a pause of words that begins
+    after start words of a frame, and for each slot of the frame in order
+    the frame after the paused one in which it first carries pointer 1023.
+
+    A slot whose overheads of the next frame are formed before the pause
+    restarts a frame later, and one whose overheads of this frame are not
+    yet formed restarts in this frame."""
+    slips, frame = transmit_pause_frames(start, words, frame_length, fill, lead=-FRAME_WORDS)
+    if frame is None:
+        return slips, [None] * slots
+    restarts = []
+    for lead in SLOT_LEADS[slots]:
+        if frame_length - start <= lead:
+            restarts.append(2)
+        elif start < -lead:
+            restarts.append(0)
+        else:
+            restarts.append(1)
+    return slips, restarts
 
 
 def receive_pause(fill, pause_us):
