@@ -10,11 +10,31 @@
 # the placed layout, each from the database of the stage before it;
 # final writes 6_final.odb, .def, .v and the sealed and filled
 # 6_final.gds. Results go to build/flow/; THREADS pins the thread
-# count (8).
+# count (8). RELEASE=2.0 builds the twelve-container release into
+# build/flow12/ with flow/config12.mk. RTL_DESIGN names the file that
+# lists the RTL (design.json).
 
 FLOW_MK   := $(abspath $(lastword $(MAKEFILE_LIST)))
 ROOT      := $(abspath $(dir $(FLOW_MK))/..)
-BUILD     := $(ROOT)/build/flow
+
+# ================================================================
+# Release
+# ================================================================
+RELEASE    ?=
+RTL_DESIGN ?= $(ROOT)/design.json
+
+# Release 2.0's settings include release 1.0's and override them
+ifeq ($(RELEASE),)
+BUILD         := $(ROOT)/build/flow
+FLOW_CONFIGS  := $(ROOT)/flow/config.mk
+else ifeq ($(RELEASE),2.0)
+BUILD         := $(ROOT)/build/flow12
+FLOW_CONFIGS  := $(ROOT)/flow/config.mk $(ROOT)/flow/config12.mk
+else
+$(error RELEASE is 2.0 or unset, not $(RELEASE))
+endif
+DESIGN_CONFIG_FILE := $(lastword $(FLOW_CONFIGS))
+
 SYNTH_DIR := $(BUILD)/synth
 ORFS_DIRS := $(foreach d,results logs objects reports,$(BUILD)/$(d)/ihp-sg13g2/srm_chip)
 RESULTS   := $(BUILD)/results/ihp-sg13g2/srm_chip/base
@@ -61,7 +81,7 @@ SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
 # its core and the SRAM wrappers; a missing unit stops synthesis with the
 # module that asked for it.
 RTL_FILES    := $(addprefix $(ROOT)/,$(shell python3 -c \
-                'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
+                'import json; print(" ".join(json.load(open("$(RTL_DESIGN)"))["files"]))'))
 RTL_REQUIRED := srm_chip srm_core sram_512x32 sram_256x32
 
 # ================================================================
@@ -95,7 +115,7 @@ $(BUILD)/outline.mk: $(SYNTH_DIR)/$(TOP).v $(ROOT)/flow/outline.tcl
 # results; -o keeps make from synthesizing them again. A new netlist
 # starts the layout afresh.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) SRM_BUILD=$(BUILD) \
+       DESIGN_CONFIG=$(DESIGN_CONFIG_FILE) WORK_HOME=$(BUILD) SRM_BUILD=$(BUILD) \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) $(PNR_ORFS_ARGS) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -106,8 +126,9 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(BUILD)/outline.mk
 	echo "source $(FLOW_SDC)" >$(RESULTS)/1_2_yosys.sdc
 
 # A stage is built again when the stage before it, its own scripts or
-# its own section of config.mk change. Each section is copied to
-# settings/, and the copy is written only when its text differs.
+# its own section of config.mk (and of config12.mk for release 2.0)
+# change. Each section is copied to settings/, and the copy is written
+# only when its text differs.
 SETTINGS := $(BUILD)/settings
 FLOW_DIR := $(ROOT)/flow
 
@@ -118,11 +139,12 @@ SECTION_grt       := ^Global routing$$
 SECTION_route     := ^Detailed routing$$
 SECTION_final     := ^Finishing$$
 
-$(SETTINGS)/%.mk: $(FLOW_DIR)/config.mk
+$(SETTINGS)/%.mk: $(FLOW_CONFIGS)
 	@mkdir -p $(@D)
 	@awk -v section='$(SECTION_$*)' \
-	    '/^# =+$$/ && before ~ /^# =+$$/ { title = substr(last, 3) } \
-	     { before = last; last = $$0 } title ~ section' $< >$@.new
+	    'FNR == 1 { title = ""; before = ""; last = "" } \
+	     /^# =+$$/ && before ~ /^# =+$$/ { title = substr(last, 3) } \
+	     { before = last; last = $$0 } title ~ section' $^ >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOORPLAN_FILES := $(SETTINGS)/floorplan.mk $(addprefix $(FLOW_DIR)/,pad_ring.tcl tracks.tcl \
@@ -364,7 +386,7 @@ ci-checks:
 
 check-floorplan:
 	@mkdir -p $(REPORTS)
-	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(ROOT)/flow/config.mk \
+	CHECK_DEF=$(PLACED_DEF) CHECK_LEFS="$(LEFS)" CHECK_CONFIG="$(FLOW_CONFIGS)" \
 	CHECK_REPORT=$(REPORTS)/check_floorplan.rpt \
 	$(call view_script,$(ROOT)/scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 	cat $(REPORTS)/check_floorplan.rpt
@@ -373,7 +395,7 @@ check-floorplan:
 # the fill cells
 utilization: $(RESULTS)/6_final.odb
 	@mkdir -p $(REPORTS)
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(ROOT)/flow/config.mk \
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG="$(FLOW_CONFIGS)" \
 	CHECK_REPORT=$(REPORTS)/utilization.rpt \
 	$(call view_run,$(ROOT)/scripts/check_floorplan.tcl,$(BUILD)/utilization.log) \
 	|| { cat $(REPORTS)/utilization.rpt 2>/dev/null || tail -20 $(BUILD)/utilization.log; exit 1; }
@@ -384,7 +406,7 @@ utilization-test: $(RESULTS)/6_final.odb
 	@mkdir -p $(REPORTS)
 	awk '/^NETS / { nets = 1 } nets && !done && /(ROUTED|NEW) TopMetal1 / { sub(/TopMetal1/, "TopMetal2"); done = 1 } 1' \
 	    $(RESULTS)/6_final.def >$(REPORTS)/layers_bad.def
-	if CHECK_DEF=$(REPORTS)/layers_bad.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(ROOT)/flow/config.mk \
+	if CHECK_DEF=$(REPORTS)/layers_bad.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG="$(FLOW_CONFIGS)" \
 	   CHECK_REPORT=$(REPORTS)/layers_bad.rpt \
 	   $(call view_run,$(ROOT)/scripts/check_floorplan.tcl,$(BUILD)/layers_bad.log); then \
 	    echo "check_floorplan passed a signal on TopMetal2"; exit 1; \
@@ -397,7 +419,7 @@ check-floorplan-test:
 	@mkdir -p $(REPORTS)
 	CHECK_LEFS="$(LEFS)" GOOD_DEF=$(PLACED_DEF) BAD_DEF=$(REPORTS)/floorplan_bad.def \
 	$(call view_script,$(ROOT)/tests/cases/check_floorplan_bad.tcl,$(BUILD)/floorplan_bad.log)
-	if CHECK_DEF=$(REPORTS)/floorplan_bad.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(ROOT)/flow/config.mk \
+	if CHECK_DEF=$(REPORTS)/floorplan_bad.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG="$(FLOW_CONFIGS)" \
 	   CHECK_REPORT=$(REPORTS)/check_floorplan_bad.rpt \
 	   $(call view_run,$(ROOT)/scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_bad.log); then \
 	    echo "check_floorplan passed a bad placement"; exit 1; \

@@ -2,7 +2,8 @@
 # check_floorplan.tcl  Placed srm_chip against its floorplan and scan plan
 # ----------------------------------------------------------------
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF (a placed
-# or routed DEF), CHECK_LEFS, CHECK_CONFIG (flow/config.mk) and CHECK_REPORT set.
+# or routed DEF), CHECK_LEFS, CHECK_CONFIG (flow/config.mk, or a list of
+# settings files in which a later one overrides) and CHECK_REPORT set.
 # Prints PASS or FAIL for each target and exits 1 on any FAIL.
 
 set south_strip_min  95.0
@@ -47,13 +48,15 @@ proc height {box} { expr {[$box yMax] - [$box yMin]} }
 
 # Flow settings of the form "export NAME = value"
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach path $::env(CHECK_CONFIG) {
+    set config [open $path]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
