@@ -6,3 +6,9 @@
 # overrides them.
 
 include $(abspath $(dir $(DESIGN_CONFIG)))/config.mk
+
+# ================================================================
+# Placement
+# ================================================================
+# Spare cell groups join the first placement, ahead of the scan chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRM_FLOW)/spare_cells.tcl

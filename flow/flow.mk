@@ -23,13 +23,15 @@ ROOT      := $(abspath $(dir $(FLOW_MK))/..)
 RELEASE    ?=
 RTL_DESIGN ?= $(ROOT)/design.json
 
-# Release 2.0's settings include release 1.0's and override them
+# Release 2.0's settings include release 1.0's and override them. Its
+# placement hooks are scripts of its own.
 ifeq ($(RELEASE),)
 BUILD         := $(ROOT)/build/flow
 FLOW_CONFIGS  := $(ROOT)/flow/config.mk
 else ifeq ($(RELEASE),2.0)
 BUILD         := $(ROOT)/build/flow12
 FLOW_CONFIGS  := $(ROOT)/flow/config.mk $(ROOT)/flow/config12.mk
+RELEASE_place := spare_cells.tcl
 else
 $(error RELEASE is 2.0 or unset, not $(RELEASE))
 endif
@@ -149,7 +151,7 @@ $(SETTINGS)/%.mk: $(FLOW_CONFIGS)
 
 FLOORPLAN_FILES := $(SETTINGS)/floorplan.mk $(addprefix $(FLOW_DIR)/,pad_ring.tcl tracks.tcl \
                    routing_layers.tcl macro_place.tcl rows.tcl pdn.tcl scan_swap.tcl)
-PLACE_FILES     := $(SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_views.tcl)
+PLACE_FILES     := $(SETTINGS)/place.mk $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_views.tcl $(RELEASE_place))
 CTS_FILES       := $(SETTINGS)/cts.mk $(addprefix $(FLOW_DIR)/,cts_repair.tcl stage_report.tcl) \
                    $(TOOLS_DIR)/pnr_repair.tcl $(TOOLS_DIR)/tools.mk
 GRT_FILES       := $(SETTINGS)/grt.mk $(addprefix $(FLOW_DIR)/,routing_layers.tcl \
