@@ -8,6 +8,17 @@
 include $(abspath $(dir $(DESIGN_CONFIG)))/config.mk
 
 # ================================================================
+# Floorplan
+# ================================================================
+# Core power at twelve containers is about 30% above nine's, so 1.25
+# times the peak (about 72 mW) passes the 66 mW at which the 180 um
+# strap pitch reaches the 2% drop limit. The straps stand at 120 um,
+# which shortens the Metal1 rails between their via stacks by a third:
+# on the routed layout, with activity rates set by hand, the worst rail
+# then reaches 2% at 130 mW of load, against 83 mW at 180 um.
+export SRM_STRAP_PITCH = 120.0
+
+# ================================================================
 # Placement
 # ================================================================
 # Spare cell groups join the first placement, ahead of the scan chains

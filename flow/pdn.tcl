@@ -30,10 +30,13 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
 # Metal1 rails along the rows
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
-# TopMetal1 upright and TopMetal2 across, 6 um wide at a 180 um pitch
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 180.0 -offset 75.0 \
+# TopMetal1 upright and TopMetal2 across, 6 um wide at a 180 um pitch,
+# or at the pitch that the settings give in SRM_STRAP_PITCH (release
+# 2.0 draws more power)
+set strap_pitch [expr {[info exists ::env(SRM_STRAP_PITCH)] ? $::env(SRM_STRAP_PITCH) : 180.0}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch $strap_pitch -offset 75.0 \
     -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 180.0 -offset 75.0 \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch $strap_pitch -offset 75.0 \
     -extend_to_core_ring
 
 # Rail stacks four cuts wide: a stack across the whole strap left two
