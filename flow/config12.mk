@@ -23,3 +23,12 @@ export SRM_STRAP_PITCH = 120.0
 # ================================================================
 # Spare cell groups join the first placement, ahead of the scan chains
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRM_FLOW)/spare_cells.tcl
+# core_clk trunk and branches, ahead of the placed views
+export POST_DETAIL_PLACE_TCL         = $(SRM_FLOW)/clock_trunk.tcl
+
+# ================================================================
+# Clock tree and repair
+# ================================================================
+# Each stage from the tree on writes its DEF, and before detailed
+# routing its parasitic estimate, for the clock script
+export SRM_STAGE_VIEWS = 1

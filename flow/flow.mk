@@ -11,7 +11,8 @@
 # final writes 6_final.odb, .def, .v and the sealed and filled
 # 6_final.gds. Results go to build/flow/; THREADS pins the thread
 # count (8). RELEASE=2.0 builds the twelve-container release into
-# build/flow12/ with flow/config12.mk. RTL_DESIGN names the file that
+# build/flow12/ with flow/config12.mk, and clock-report-stages then
+# reports its clock at each tree stage. RTL_DESIGN names the file that
 # lists the RTL (design.json).
 
 FLOW_MK   := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -31,7 +32,7 @@ FLOW_CONFIGS  := $(ROOT)/flow/config.mk
 else ifeq ($(RELEASE),2.0)
 BUILD         := $(ROOT)/build/flow12
 FLOW_CONFIGS  := $(ROOT)/flow/config.mk $(ROOT)/flow/config12.mk
-RELEASE_place := spare_cells.tcl
+RELEASE_place := spare_cells.tcl clock_trunk.tcl
 else
 $(error RELEASE is 2.0 or unset, not $(RELEASE))
 endif
@@ -448,6 +449,45 @@ clock-report: $(RESULTS)/6_final.odb
 	$(call view_run,$(ROOT)/scripts/clock_report.tcl,$(BUILD)/clock_report.log) \
 	|| { cat $(REPORTS)/clock_report.rpt 2>/dev/null || tail -20 $(BUILD)/clock_report.log; exit 1; }
 	cat $(REPORTS)/clock_report.rpt
+
+# The clock script at each tree stage (release 2.0, whose hooks write
+# each stage's DEF): the tree and global routing on the stage's own
+# parasitic estimate, the routed stages extracted by the script
+CLOCK_STAGES     := cts grt route final
+CLOCK_DB_cts     := 4_cts.odb
+CLOCK_DB_grt     := 5_1_grt.odb
+CLOCK_DB_route   := 5_route.odb
+CLOCK_DB_final   := 6_final.odb
+CLOCK_VIEW_cts   := 4_1_cts
+CLOCK_VIEW_grt   := 5_1_grt
+CLOCK_VIEW_route := 5_2_route
+CLOCK_VIEW_final := 6_final
+CLOCK_SPEF_cts   := $(RESULTS)/4_1_cts_slow.spef
+CLOCK_SPEF_grt   := $(RESULTS)/5_1_grt_slow.spef
+
+.PHONY: clock-report-stages $(addprefix clock-report-,$(CLOCK_STAGES))
+
+define clock_stage
+clock-report-$(1): $(RESULTS)/$(CLOCK_DB_$(1))
+	@mkdir -p $$(REPORTS)
+	$$(CLOCK_INPUTS) $$(CLOCK_LIMITS) CLOCK_DEF=$$(RESULTS)/$(CLOCK_VIEW_$(1)).def CLOCK_SPEF=$(CLOCK_SPEF_$(1)) \
+	CLOCK_REPORT=$$(REPORTS)/clock_report_$(1).rpt \
+	$$(call view_run,$$(ROOT)/scripts/clock_report.tcl,$$(BUILD)/clock_report_$(1).log) \
+	|| { cat $$(REPORTS)/clock_report_$(1).rpt 2>/dev/null || tail -20 $$(BUILD)/clock_report_$(1).log; exit 1; }
+	cat $$(REPORTS)/clock_report_$(1).rpt
+endef
+$(foreach stage,$(CLOCK_STAGES),$(eval $(call clock_stage,$(stage))))
+
+# Every stage is reported, and the target fails if one missed
+clock-report-stages:
+	@failed=""; \
+	for stage in $(CLOCK_STAGES); do \
+	    echo "== $$stage"; \
+	    $(MAKE) --no-print-directory -f $(FLOW_MK) clock-report-$$stage >$(BUILD)/clock_report_$$stage.out 2>&1 \
+	    || failed="$$failed $$stage"; \
+	    grep -E '^(PASS|FAIL) ' $(REPORTS)/clock_report_$$stage.rpt 2>/dev/null || tail -5 $(BUILD)/clock_report_$$stage.out; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock targets missed at:$$failed"; exit 1; }
 
 # The report must fail the same layout against a core insertion limit
 # that it misses

@@ -76,4 +76,23 @@ proc stage_report {stage {extra {}}} {
         puts $report [format "%-24s %10s" $label $value]
     }
     close $report
+
+    if {[info exists ::env(SRM_STAGE_VIEWS)] && $::env(SRM_STAGE_VIEWS)} {
+        stage_views $stage
+    }
+}
+
+# ================================================================
+# Stage views
+# ================================================================
+# NAME.def, and before detailed routing the parasitic estimate of the
+# stage as NAME_slow.spef, so that the clock script can read the tree
+# at each stage. Routed stages are extracted by the script itself.
+proc stage_views {stage} {
+    set base [file join $::env(RESULTS_DIR) $stage]
+    write_def $base.def
+    switch -glob -- $stage {
+        4_* { estimate_parasitics -placement -spef_file $base.spef }
+        5_1_* { estimate_parasitics -global_routing -spef_file $base.spef }
+    }
 }
