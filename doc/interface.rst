@@ -843,6 +843,13 @@ neither, so the bit marks a fault. State changes that a reset forces count
 no event and set no interrupt bit. TEL_RESET does not reach the pointer
 generator, so a receive store that overruns while it is held counts its
 slip (section 7.3).
+
+Releases 1.0 and 1.1 have no pending counts and a 16-entry queue, which
+every event enters, receive store slips too. At their nine containers a
+receive pause gives 55 M slips a second against the 60 M updates, so the
+queue keeps up only while the direction has no other events, and IRQ_STATUS
+bit 6 marks a lost count.
+
 Counter and trace contents are undefined after power-up. Software clears
 them by a read-and-clear of every counter, or by MBIST.
 
