@@ -13,12 +13,15 @@ include scripts/dft/dft.mk
 include scripts/power/power.mk
 include eco/eco.mk
 include flow/eco.mk
+include release_2_0/release.mk
 
 SIGNOFF_CONFIG := signoff/srm_chip.toml
 ECO_SIGNOFF_CONFIG := signoff/srm_chip_eco.toml
-SIGNOFF_JOBS   ?= 7
-CI_STEPS       := ci-function ci-eco-function ci-flow ci-early
-CI_JOBS        ?= 12
+R20_SIGNOFF_CONFIG := signoff/srm_chip12.toml
+CI_FUNCTION    := ci-function ci-eco-function ci-r20-function
+CI_LAYOUT      := ci-r20-flow ci-r20-early
+CI_STEPS       := $(CI_FUNCTION) $(CI_LAYOUT)
+CI_JOBS        ?= 7
 
 .PHONY: help ci $(CI_STEPS)
 
@@ -33,7 +36,9 @@ help:
 	@echo "make power ir em trunks   power at the workload, IR drop, current density, clock trunks"
 	@echo "make handoff       GDS, LEF, netlist, SPEF, Liberty, pinout and power views of the die"
 	@echo "make eco           release 1.1: the patched RTL as an ECO on 1.0's routed layout, to its GDS"
-	@echo "make signoff       releases 1.0 and 1.1 from scratch, the sign-off command and the own checks"
+	@echo "make r20-TARGET    TARGET on release 2.0, twelve containers (r20-place, r20-final, r20-sim)"
+	@echo "make signoff       releases 1.0, 1.1 and 2.0 from scratch, the sign-off command and the own checks"
+	@echo "                   (RELEASES=\"2.0\" picks some of them)"
 	@echo "make ci            the checks that every landing runs"
 
 # ================================================================
@@ -50,46 +55,75 @@ ci-eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
+# The same on release 2.0's copy
+ci-r20-function: r20-src
+	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(CI_JOBS) --out build/signoff/ci-r20-function
+
+# Release 2.0's flow through placement, its checks and the proof of the
+# placed netlist. Releases 1.0 and 1.1 are frozen: make signoff lays
+# them out again from scratch.
+ci-r20-flow: r20-src
+	$(MAKE) --no-print-directory $(R20_VARS) ci-flow
+
 # Constraints and taps on the placed layout
+ci-r20-early: r20-src
+	$(MAKE) --no-print-directory $(R20_VARS) place
+	signoff run $(R20_SIGNOFF_CONFIG) --early build/flow12/results/ihp-sg13g2/srm_chip/base/3_5_place_dp.def \
+	  --out build/signoff/ci-r20-early
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
 
-# Each step runs even when an earlier one fails, and the count closes the log
+# Each step runs even when an earlier one fails, and the count closes the
+# log. Release 2.0's layout steps go side by side with the function
+# steps, each half on about half of the cores, and their log follows.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	@mkdir -p build/ci; $(MAKE) --no-print-directory r20-src; \
+	run_step() { \
+	  echo "==== $$1"; \
+	  if $(MAKE) --no-print-directory $$1; then echo "ci: $$1 passed"; \
+	  else echo "ci: $$1 failed"; echo $$1 >> build/ci/failed; fi; \
+	}; \
+	rm -f build/ci/failed; \
+	( for step in $(CI_LAYOUT); do run_step $$step; done ) > build/ci/layout.log 2>&1 & layout=$$!; \
+	for step in $(CI_FUNCTION); do run_step $$step; done; \
+	wait $$layout; cat build/ci/layout.log; \
+	failed=$$(cat build/ci/failed 2>/dev/null | wc -l); \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # ================================================================
 # Sign-off
 # ================================================================
-# make signoff builds and signs off release 1.0 from scratch, then
-# release 1.1, the ECO on 1.0's routed layout, with its own
-# configuration. For each, the command judges the final layout in every
-# mode and corner, and the own checks cover what it does not measure,
-# each followed by its test on a bad input; the worst path of each mode
-# is taken from the command's timing reports. Every step runs even when
-# an earlier one fails, and the summary of both releases closes the log.
+# make signoff builds and signs off release 1.0 from scratch, release
+# 1.1, the ECO on 1.0's routed layout, and release 2.0, the twelve-
+# container chip laid out afresh, each with its own configuration. For
+# each, the command judges the final layout in every mode and corner,
+# and the own checks cover what it does not measure, each followed by
+# its test on a bad input; the worst path of each mode is taken from the
+# command's timing reports. Every step runs even when an earlier one
+# fails, and the summary of every release closes the log. RELEASES
+# picks some of them while working.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+RELEASES        ?= 1.0 1.1 2.0
 SIGNOFF_RECORD  ?=
 SIGNOFF_SUMMARY := build/signoff/summary.rpt
 OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
+
+# Releases 1.0 and 1.1 are signed off while release 2.0 is laid out, and
+# release 2.0 after that, so that the machine's cores are shared out
+SIGNOFF_JOBS_1.0 ?= 3
+SIGNOFF_JOBS_1.1 ?= 3
+SIGNOFF_JOBS_2.0 ?= 7
 
 # $(call signoff_release,LABEL,CONFIG,MAKE_VARS): the command, the worst
 # paths and the own checks of one release; build/signoff/LABEL-summary.rpt
 # gets its section and build/signoff/LABEL.failed the count of failures
 define signoff_release
 	@mkdir -p build/signoff/$(1)-own && rm -f build/signoff/$(1)-summary.rpt
-	@signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) 2>&1 \
+	@signoff run $(2) -j $(SIGNOFF_JOBS_$(1)) $(SIGNOFF_RECORD) --out build/signoff/$(1) 2>&1 \
 	  | tee build/signoff/$(1).log; \
 	verdict=$$(grep -E '^SIGNOFF ' build/signoff/$(1).log | tail -1); \
 	{ echo; echo "release $(1): $(2)"; \
@@ -117,17 +151,17 @@ define signoff_release
 	echo $$failed > build/signoff/$(1).failed
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-summary
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-summary
 
-# Both layouts are built first, one after the other; the two sign-off
-# runs then go side by side, each with SIGNOFF_JOBS jobs
+# Release 1.0's layout and the ECO on it are built first, one after the
+# other; the sign-off runs then go side by side
 signoff:
 	@mkdir -p build/signoff
 	@echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
-	@rm -f build/signoff/1.0.failed build/signoff/1.1.failed build/signoff/1.0-summary.rpt build/signoff/1.1-summary.rpt
-	-@$(MAKE) --no-print-directory final picture-final
-	-@$(MAKE) --no-print-directory eco eco-picture
-	-@$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-1.1
+	@for release in $(RELEASES); do rm -f build/signoff/$$release.failed build/signoff/$$release-summary.rpt; done
+	-@$(if $(filter 1.0 1.1,$(RELEASES)),$(MAKE) --no-print-directory final picture-final)
+	-@$(if $(filter 1.1,$(RELEASES)),$(MAKE) --no-print-directory eco eco-picture)
+	-@$(MAKE) --no-print-directory -j3 $(addprefix signoff-,$(RELEASES))
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-1.0: final picture-final
@@ -136,12 +170,16 @@ signoff-1.0: final picture-final
 signoff-1.1: eco eco-picture
 	$(call signoff_release,1.1,$(ECO_SIGNOFF_CONFIG),$(ECO_OWN_VARS))
 
-# Both releases must pass; a release that did not run counts as failed.
-# The two runs write their sections apart, since they go side by side.
+signoff-2.0: r20-src
+	-@$(MAKE) --no-print-directory $(R20_VARS) final picture-final
+	$(call signoff_release,2.0,$(R20_SIGNOFF_CONFIG),$(R20_OWN_VARS))
+
+# Every release picked must pass; one that did not run counts as failed.
+# The runs write their sections apart, since they go side by side.
 signoff-summary:
-	@cat build/signoff/1.0-summary.rpt build/signoff/1.1-summary.rpt >> $(SIGNOFF_SUMMARY) 2>/dev/null; \
+	@for release in $(RELEASES); do cat build/signoff/$$release-summary.rpt >> $(SIGNOFF_SUMMARY) 2>/dev/null; done; \
 	echo; cat $(SIGNOFF_SUMMARY); failed=0; \
-	for release in 1.0 1.1; do \
+	for release in $(RELEASES); do \
 	  count=$$(cat build/signoff/$$release.failed 2>/dev/null || echo missing); \
 	  echo "release $$release: $$count failed"; \
 	  [ "$$count" = 0 ] || failed=1; \

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------
+# release.mk  Release 2.0 sources, layout and own checks
+# ----------------------------------------------------------------
+# Release 2.0 is release 1.1 built with twelve containers. Its changes
+# stand in release_2_0/srm_2_0.patch, which applies to release 1.1's
+# patched copy (build/eco/src) and gives build/release_2_0/src, so that
+# no file that releases 1.0 and 1.1 build from changes. Its layout is
+# the flow's RELEASE=2.0 variant, under build/flow12.
+
+R20_PATCH  := $(ROOT)/release_2_0/srm_2_0.patch
+R20_BUILD  := $(ROOT)/build/release_2_0
+R20_SRC    := $(R20_BUILD)/src
+R20_DESIGN := $(R20_BUILD)/design.json
+
+.PHONY: r20-src
+
+r20-src: $(R20_DESIGN)
+
+$(R20_DESIGN): $(ECO_DESIGN) $(R20_PATCH) $(ROOT)/eco/design_json.py
+	rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
+	cd $(ECO_SRC) && cp -r --parents rtl tb design.json $(R20_SRC)/
+	patch -d $(R20_SRC) -p1 --no-backup-if-mismatch -s <$(R20_PATCH)
+	python3 $(ROOT)/eco/design_json.py $(R20_SRC)/design.json build/release_2_0/src >$@
+
+# ================================================================
+# Layout and checks
+# ================================================================
+# make r20-TARGET runs TARGET of the flow or of an own check on release
+# 2.0: r20-place, r20-final, r20-scan-sim, r20-ir and so on
+R20_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
+            'import json, sys; d = json.load(open("$(R20_DESIGN)")); print(" ".join(d[sys.argv[1]] if sys.argv[1] == "files" else d["bench"]["files"]))' $(1)))
+
+R20_VARS = RELEASE=2.0 RTL_DESIGN=$(R20_DESIGN) \
+           IMAGE_FILE=$(ROOT)/doc/images/srm_chip_2_0_placed.png \
+           ROUTED_IMAGE=$(ROOT)/doc/images/srm_chip_2_0_routed.png
+
+R20_OWN_VARS = $(R20_VARS) \
+               RTL_FILES="$(call R20_FILES,files)" DFT_RTL_FILES="$(call R20_FILES,files)" \
+               BENCH_FILES="$(call R20_FILES,bench)" BENCH_BUILD=$(R20_BUILD)/tb \
+               DFT_BUILD=$(R20_BUILD)/dft DFT_FLOW=$(ROOT)/build/flow12 \
+               MBIST_FAULT_BUILD=$(R20_BUILD)/mbist_fault POWER_DIR=$(R20_BUILD)/power \
+               HANDOFF_DIR=$(R20_BUILD)/handoff PINOUT_COPY=$(ROOT)/doc/srm_chip_2_0_pinout.rst
+
+r20-%: r20-src
+	$(MAKE) --no-print-directory $(R20_OWN_VARS) $*
