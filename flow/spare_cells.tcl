@@ -317,8 +317,8 @@ dict for {unit count} $shares {
             incr created
         }
 
-        set low  [new_net $block ${group}_low]
-        set high [new_net $block ${group}_high]
+        set low  [new_net $block ${group}_tie_low]
+        set high [new_net $block ${group}_tie_high]
         [[dict get $cells low] findITerm L_LO] connect $low
         [[dict get $cells high] findITerm L_HI] connect $high
         foreach {kind pin} $tied_low {
