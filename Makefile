@@ -21,7 +21,7 @@ R20_SIGNOFF_CONFIG := signoff/srm_chip12.toml
 CI_FUNCTION    := ci-function ci-eco-function ci-r20-function
 CI_LAYOUT      := ci-r20-flow ci-r20-early
 CI_STEPS       := $(CI_FUNCTION) $(CI_LAYOUT)
-CI_JOBS        ?= 7
+CI_JOBS        ?= 8
 
 .PHONY: help ci $(CI_STEPS)
 
@@ -45,17 +45,17 @@ help:
 # Continuous integration
 # ================================================================
 
-# Lock, design, bench and mutants, on the RTL alone
+# Lock, design and bench of releases 1.0 and 1.1. Their RTL and bench
+# are frozen, so their coverage and mutants run in make signoff only.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
 	  -j $(CI_JOBS) --out build/signoff/ci-function
 
-# The same on release 1.1's patched copy
 ci-eco-function: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
 	  -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
-# The same on release 2.0's copy
+# Lock, design, bench, coverage and mutants of release 2.0
 ci-r20-function: r20-src
 	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/ci-r20-function
@@ -112,6 +112,9 @@ SIGNOFF_SUMMARY := build/signoff/summary.rpt
 OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
+# Release 2.0's clock is also reported at every tree stage
+OWN_CHECKS_2.0  := $(OWN_CHECKS) clock-report-stages
+
 # Releases 1.0 and 1.1 are signed off while release 2.0 is laid out, and
 # release 2.0 after that, so that the machine's cores are shared out
 SIGNOFF_JOBS_1.0 ?= 3
@@ -137,7 +140,7 @@ define signoff_release
 	  failed=$$((failed + 1)); \
 	  printf '%-24s %s %s\n' worst-paths FAIL "$$(tail -1 build/signoff/$(1)-own/worst-paths.log)" >> build/signoff/$(1)-summary.rpt; \
 	fi; \
-	for check in $(OWN_CHECKS) $(OWN_TESTS); do \
+	for check in $(or $(OWN_CHECKS_$(1)),$(OWN_CHECKS)) $(OWN_TESTS); do \
 	  echo "==== $(1) $$check"; \
 	  if $(MAKE) --no-print-directory -j1 $(3) $$check > build/signoff/$(1)-own/$$check.log 2>&1; then \
 	    result=PASS; \
