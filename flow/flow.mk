@@ -25,14 +25,20 @@ RELEASE    ?=
 RTL_DESIGN ?= $(ROOT)/design.json
 
 # Release 2.0's settings include release 1.0's and override them. Its
-# placement hooks are scripts of its own.
+# placement hooks are scripts of its own. With release 1.0's fill its
+# larger die falls short of the kit's GatPoly density, and of Metal2 and
+# Metal3 density beside the SRAM rows, so its fill takes the denser
+# patterns that chip_fill.drc offers as options.
 ifeq ($(RELEASE),)
 BUILD         := $(ROOT)/build/flow
 FLOW_CONFIGS  := $(ROOT)/flow/config.mk
+FILL_OPTIONS  :=
 else ifeq ($(RELEASE),2.0)
 BUILD         := $(ROOT)/build/flow12
 FLOW_CONFIGS  := $(ROOT)/flow/config.mk $(ROOT)/flow/config12.mk
 RELEASE_place := spare_cells.tcl clock_trunk.tcl
+FILL_OPTIONS  := -rd front_gap=0.8 -rd gatpoly_height=3.8 \
+                 -rd metal_layers=2,3 -rd metal_keep=0.43 -rd metal_space=0.43 -rd metal_blocks=2x2,1x2
 else
 $(error RELEASE is 2.0 or unset, not $(RELEASE))
 endif
@@ -247,7 +253,7 @@ $(foreach part,$(FILL_PARTS),$(3)/$(part).gds) &: $(2)/6_2_sealed.gds $$(FLOW_DI
 	runs=""; \
 	for part in $$(FILL_PARTS); do \
 	    klayout -b -r $$(FLOW_DIR)/chip_fill.drc -rd input=$$< -rd topcell=$$(TOP) -rd part=$$$$part \
-	        -rd output=$(3)/$$$$part.gds >$(3)/$$$$part.log 2>&1 & \
+	        $$(FILL_OPTIONS) -rd output=$(3)/$$$$part.gds >$(3)/$$$$part.log 2>&1 & \
 	    runs="$$$$runs $$$$!:$$$$part"; \
 	done; \
 	failed=""; \
