@@ -16,10 +16,15 @@ R20_DESIGN := $(R20_BUILD)/design.json
 
 r20-src: $(R20_DESIGN)
 
+# The copy is made afresh beside the last one, and only files whose text
+# changed are written over, so that synthesis and layout start again only
+# when the RTL changes
 $(R20_DESIGN): $(ECO_DESIGN) $(R20_PATCH) $(ROOT)/eco/design_json.py
-	rm -rf $(R20_SRC) && mkdir -p $(R20_SRC)
-	cd $(ECO_SRC) && cp -r --parents rtl tb design.json $(R20_SRC)/
-	patch -d $(R20_SRC) -p1 --no-backup-if-mismatch -s <$(R20_PATCH)
+	rm -rf $(R20_BUILD)/new && mkdir -p $(R20_BUILD)/new $(R20_SRC)
+	cd $(ECO_SRC) && cp -r --parents rtl tb design.json $(R20_BUILD)/new/
+	patch -d $(R20_BUILD)/new -p1 --no-backup-if-mismatch -s <$(R20_PATCH)
+	rsync -rc --delete $(R20_BUILD)/new/ $(R20_SRC)/
+	rm -rf $(R20_BUILD)/new
 	python3 $(ROOT)/eco/design_json.py $(R20_SRC)/design.json build/release_2_0/src >$@
 
 # ================================================================
