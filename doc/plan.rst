@@ -347,3 +347,110 @@ patched RTL. The bench, coverage and mutants run on the patched copy.
 If the ECO cannot close with no cell of release 1.0 moved, each attempt is
 recorded. After three, release 1.1 is made by a full layout run of the
 patched RTL instead.
+
+12 Release 2.0
+==============
+
+12.1 Scope
+----------
+
+Release 2.0 carries all twelve containers of the STM-4. It is the same
+level, ``srm_chip``, with release 1.1's function built with
+``CONTAINERS = 12`` and laid out afresh with its own outline, floorplan,
+power grid, clock tree and spare cells. Its changes stand in
+``release_2_0/srm_2_0.patch``, which the build applies to release 1.1's
+patched copy, so no file that releases 1.0 and 1.1 are built from changes
+and their netlists, layouts and figures stay as they were. Its layout is
+the flow's ``RELEASE=2.0`` variant (``flow/config12.mk`` over release 1.0's
+settings), and its sign-off configuration is ``signoff/srm_chip12.toml``
+over the locked twelve-container limits. ``make signoff`` signs off all
+three releases.
+
+12.2 Size and outline
+---------------------
+
+The first synthesis at twelve containers, of release 1.1's RTL unchanged
+but for the container count, gave the count below. It is recorded as
+release 2.0's size. The locked cell ceiling of 62,000 stays twice the
+specification's estimate.
+
+.. table:: Synthesis at twelve containers
+
+   ==============================  =================  =================
+   Figure                          Release 1.1's RTL  Release 2.0's RTL
+   ==============================  =================  =================
+   Synthesized cells               44,846             47,121
+   Registers                       8,780              9,119
+   Standard cells (outline count)  44,752             47,027
+   Standard-cell area              754,027 um2        788,763 um2
+   SRAM area                       676,273 um2        676,273 um2
+   Core side at 52%                1,658.5 um         1,678.5 um
+   Die side                        2,379 um           2,399 um
+   ==============================  =================  =================
+
+The outline follows the rule of section 7.1: the larger of the 21-pad ring
+(a core of 1,644 um) and a core at 52% starting utilization. At twelve the
+core utilization sets it. Release 2.0's RTL gives a core of 1,678.5 um and
+a square die of 2,399 um, against release 1.0's 2,364 um. The pads keep
+their sides and order and spread along each side. The event counters of
+section 12.4 add 2,275 cells, 339 of them registers.
+
+12.3 Floorplan, grid and clock
+------------------------------
+
+The SRAM rows, their channels and the telecom and modem corners are those
+of section 7.3, placed by the same scripts against the larger core. The
+placement density stays at 62%, which is the utilization target at twelve.
+
+The grid is that of section 7.4 with the TopMetal1 and TopMetal2 straps at
+a 120 um pitch in place of 180 um. Core power at twelve containers is
+about 30% above nine's 44 mW, so 1.25 times the peak (about 72 mW) would
+pass the 66 mW at which the 180 um pitch reaches 2% drop. The closer pitch
+shortens the Metal1 rails between their via stacks by a third.
+
+The ``core_clk`` tree is budgeted to about 3.1 ns of insertion at the
+first clock tree, against the limit of 3.5 ns. The pad drives a trunk
+buffer below the add stores and a root buffer at the core's centre, both
+kept from the tree builder and routed at double width and spacing. Three
+branch buffers beside the root feed the add-store cluster, the drop-store
+cluster and the centre band, and the tree builder balances a tree under
+each. The clock script reports insertion and skew at every tree stage.
+
+12.4 Event counting
+-------------------
+
+At twelve containers a receive pause gives 73.4 M receive store slips a
+second, above the 60 M updates a second of a counter pipeline (section
+4.3). Receive store slips are therefore gathered in a pending count for
+each container, which one update adds in one go, and the queue holds 32
+events. The interface specification, section 10.3, gives the rule. The
+pending counts are reset by ``rst_n`` alone, like the queue.
+
+12.5 Spare cells
+----------------
+
+Release 2.0 is the first base that can take a metal-only change. 63 groups
+of spare cells stand across the standard-cell area, beside each engine and
+store and in the modem and telecom corners. Each holds a scan flop with
+reset, a 2-input multiplexer, NAND, NOR, XOR, an inverter and a buffer, with
+a tie-low and a tie-high cell for their inputs: 567 cells and 9,030 um2 in
+all, 1.0% of the cell area. The gates' outputs are open. Each spare flop is
+clocked from its local ``core_clk`` leaf, reset by the core reset and
+stitched into its nearest scan chain with its data input tied, so an ECO
+can reuse a flop that already has its clock and test. Spare cells are
+named ``spare_UNIT_N_CELL``.
+
+12.6 RTL freeze
+---------------
+
+Release 2.0's RTL is frozen from commit be97d52 on, the first commit whose
+patch carries the counter change of section 12.4. Its first full pass
+called for no further RTL change: placed setup slack was +0.221 ns at the
+slow corner, within 5% of the period, and the sign-off command's setup
+and hold slack, crossings, equivalence and gate-level runs passed in every
+mode. The three checks that failed were met by the bench and the fill:
+a received-justification case on container 10, which twelve containers
+now carry, and denser fill on the larger die. The frozen outline is a
+square die of 2,399 um with a core of 1,678.5 um, set by the 52% rule, and
+the utilization target at twelve is the placement density of 62% (60.3%
+routed). After the freeze an RTL change follows section 10.
