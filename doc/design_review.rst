@@ -15,7 +15,10 @@ specification, and the test or run that covers it. Severity is high where
 data or test access is lost and medium where a figure or a count is wrong.
 Bench runs are named by their ``+test=`` argument. Findings R17 to R23
 belong to release 1.1, and the runs that cover them are those of its
-bench (the patch in eco/), unless a row says otherwise.
+bench (the patch in eco/), unless a row says otherwise. Findings R24 to
+R31 came from a review of release 1.1's records and of the plan for the
+twelve-container release 2.0, and their runs are those of release 2.0's
+bench (the patch in release_2_0/).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -171,6 +174,46 @@ bench (the patch in eco/), unless a row says otherwise.
      - The ECO takes filler out of filled rows, and new flops off the scan chains would break the scan plan.
      - Every new flop goes on a chain. The frozen table lists the 20 new flops and the 205 swept gates. Removed fillers are not listed, because the frozen check leaves filler cells out of placement and fails an exception that matches no change.
      - Sign-off command's frozen and placement checks and the scan shift simulation of the ECO (16 chains of 472 to 475 flops)
+   * - R24
+     - Medium
+     - The lapped-frame check failed the design on a 10,460-word transmit pause, at a byte put on the add bus 868 ns before its take. Its margin was raised to 1 us and the case replaced without a measure of the design's latency, so neither a margin below that latency nor a stale byte under a valid pointer was shown.
+     - The time from the add bus to the store write was derived from the RTL (half an add_clk cycle to capture, one to the add FIFO, up to one core cycle to the synchronizer plus three to the framer, three through the interpreter, one to the SRAM): 77.6 to 86.0 ns, 94.3 ns with a late synchronizer. The bench saw 77.62 to 85.95 ns over 344,000 bytes. The check dates a byte against the modem's take, so its margin is 95 ns plus 19 + 3 ceil((F - 4) / (C - 4)) words for the read-to-take time, 1,015 ns at two slots and 595 ns at twelve. The fixed 1 us was below the read-to-take time at one slot (up to 1,318 ns measured). The byte of the 10,460-word case was not stale.
+     - txpause: the 10,460-word case passes with the derived margin and fails with 800 ns ("data byte 339 from 849 ns before the take"), as on release 1.1
+   * - R25
+     - Medium
+     - One equivalent mutant's proof stayed undecided in one run of eight, so CI could fail on an unchanged commit while the catch stood at the bar.
+     - Every tool of the sign-off command gets three times its default time-out (``patience = 3``). The bar is unchanged.
+     - Mutant runs of release 2.0 (run 23 and the three of run 24) and of release 1.0's bench, all with the new setting: mutant 14 proved equivalent in each of the five
+   * - R26
+     - Low
+     - A fresh clone has no tags, so release names that point at tags lead a new user nowhere.
+     - The README names each release by its commit. No target reads a tag.
+     - A fresh clone of the project in each CI dry run and ``make signoff`` run
+   * - R27
+     - High
+     - At twelve containers a long receive pause gives 73.4 M receive store slips a second against the counter pipeline's 60 M, so the 16-entry queue fills within about a microsecond and slip counts are lost at every deep fade.
+     - Release 2.0 gathers receive store slips in a pending count for each container, which one read-modify-write adds in one go, and grows the queue to 32 events. Every event is counted in exactly one read, and the pending counts are reset by ``rst_n`` alone (interface specification, section 10.3).
+     - regress: a 208 us receive pause with every container carried at the top profile, each DROP_COUNT ``16n + 11`` compared exactly with the container's 0x00 bytes on the drop bus plus the restart, and IRQ_STATUS bit 6 clear. Release 1.1 built with twelve containers fails it first at 2,300.6 us (container 0 reads 828, 1,007 expected), loses 179 to 207 slips in every container and sets bit 6 at 2,369.0 us. Release 1.1 at nine counts every slip
+   * - R28
+     - Medium
+     - The bench at twelve containers would run over the command's 40 s.
+     - The seven runs became five by sharing lock-ins (the drop-side stop cases run inside regress, the store cases inside radio), and the workload's counter reads moved into its pause and steady window. Not met: see the weaknesses below.
+     - The bench's time by the sign-off command's count
+   * - R29
+     - Medium
+     - ``core_clk`` insertion stood at 3.27 ns of 3.5 at nine and moved by 0.3 ns between layouts, while twelve containers add about 1,200 sinks.
+     - A trunk to a root buffer at the core's centre and three branch buffers beside it (add stores, drop stores, centre band), each balanced by the tree builder. Insertion 2.43 ns at the first tree against the budget of 3.1 ns.
+     - Clock script at the tree, global route, detailed route and final stages of release 2.0
+   * - R30
+     - Medium
+     - Spare flops off the scan chains would fail the floorplan check and break full scan.
+     - Each spare flop is clocked from its local ``core_clk`` leaf, reset by the core reset and stitched into its nearest chain with its data input tied.
+     - Floorplan check and scan shift simulation of release 2.0 (16 chains of 573 to 575 flops)
+   * - R31
+     - Medium
+     - A change to the shared RTL made for twelve containers could rename release 1.0's cells and fail release 1.1's frozen check.
+     - Release 2.0's changes stand in a patch of their own on release 1.1's copy. Shared layout scripts take new behaviour only from release 2.0's settings. ``make signoff`` signs off all three releases.
+     - ``make signoff`` on a clean checkout, all three releases
 
 The bench itself was reworked for speed in commit 3dc923d, and the rework
 brought the following gaps to light. All but the last are closed.
@@ -243,25 +286,45 @@ check and not closed:
   the design's in all 104,644 bytes).
 * A pause that overfills a transmit store by 768 bytes or more wraps
   release 1.0's 10-bit fill (R17). Release 1.1 closes it.
-* With twelve containers, a long receive pause sends one slip event for
-  each missing byte, about 55 events per us with nine. That may overflow
-  the 16-entry event queue, lose slip counts and set IRQ_STATUS bit 6.
-  Twelve is not built or tested. The nine-container pause case of the
-  workload run still only bounds the receive slips (0 to 45), so a lost
-  count there would pass. The receive and loop-back pauses of the regress
-  run compare the count exactly, for one container.
-* The pause check's overrun margin is about 5 bytes at the bench's clock
-  phases; gate-level runs with other phases were not tried beyond the
-  sign-off command's own netlist runs.
-* The lapped-frame check takes a byte put on the add bus 1 us or more
-  before its take as written to the store before the mapper read its
-  place. A 10,460-word pause left a store reading and writing the same
-  places, and the design then gave a byte of the earlier lap, put on the
-  bus 868 ns before its take, so the margin of 800 ns was raised to 1 us.
-  The time from the add bus to the mapper's read was not measured.
-* The mapper's lead was measured for frames of two and three slots only,
-  and the transmit pause cases carry two containers. In a frame of three
-  slots no pause start gives the same restart frame for every slot.
+* With twelve containers, a long receive pause lost slip counts on
+  release 1.1's RTL (R27). Release 2.0 closes it. On releases 1.0 and 1.1
+  at nine containers the 208 us case counts every slip, but the counting
+  has no room for other events during such a pause.
+* The lapped-frame check's margin is now derived (R24). The latency
+  probe that measured it binds into RTL internals and is not part of the
+  bench, so the figures can only be measured again by hand.
+* The mapper's lead is measured for every slot count at the top
+  profile's frame length of 6,250 words only, not at the shorter frames
+  of the lower profiles or with the modem's jitter.
+
+Release 2.0's bench leaves these weaknesses, found while writing it:
+
+* The bench takes about 50 s by the sign-off command's count, over its
+  40 s (R28). Its five runs simulate 25.5 ms at about 500 us a second, and
+  about 95% of the time is the chip's own logic, mostly its gated clocks.
+  Folding the runs saved 1.1 ms and moving counter reads 0.26 ms. Nothing
+  further was found that keeps every check.
+* Changing from twelve slots to two within one transmit pause run gave
+  radio checker errors in containers 2 to 11 and a slot-map error 385 us
+  after the profile change. The cause is the bench: the next pause case
+  started before the new slot map reached the pins, and the modem
+  model's settling guard counts 300 us, which a pause stretches. A
+  directed case showed the mapper changing the map in the frame that
+  section 6.3 gives, for 12 to 9, 6 and 2 slots and 9 to 2, on releases
+  1.1 and 2.0, with no hit to the kept containers and one drop counted
+  for each dropped one. That case was run outside the bench. Release
+  2.0's transmit pause run now waits for the new map and counts the
+  guard in frames; a mapper that takes the new map a frame late fails
+  the guard. The committed cases still only add slots.
+* Nothing tests the counters' pending counts at their limit of 15 or
+  across a soft reset, and the 32-entry queue's margin rests on an
+  analysis of the event bursts and on the model (24 entries at most).
+* The bench's pointer prediction leaves out the case of interface
+  specification section 6.4 where the pointer wraps past 764 after a
+  negative justification at pointer 0. No committed run reaches it.
+* The R27 case uses one pause length and start phase and must stay last
+  in its run. The loop-back pause still counts container 4 only.
+* The radio cases run only at 20 ppm since the store cases joined them.
 * With a fault planted in the MDM_RESET case, the later receive pause of
   the regress run reported a container stopped in mid-frame. It never
   appears in a run without the fault, and its cause was not found.
@@ -273,9 +336,18 @@ command proved it so in seven of eight runs of this bench. In the eighth,
 a CI dry run of commit 0b4c641, the proof stayed undecided, the mutant
 counted as a survivor, and the check failed at 25 of 30. A CI run can so
 fail on the same commit that passed before.
+With every tool's time-out at three times its default (R25), the proof
+was decided in each of the five runs since, four of them on release 2.0.
 
 Checked and holding: die of 2,364 um a side as built from the ring (the
 plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM
 rows of 1,250 um; 21 pads a side with none for supply on the east; the
 512x32 read path at about 7.3 ns of 8.333; the ``mdm_tx_en`` path; the
 locked periods, uncertainties, port budgets, loads, IR limit and layers.
+
+Checked and holding at twelve containers (release 2.0): die of 2,399 um a
+side, set by a core of 1,678.5 um at 52% (the plan's estimate was about
+2,390 um); core power of 53.2 mW at the workload, 20% above nine's
+44.3 mW, with the 120 um strap pitch giving 1.26% drop at 1.25 times it;
+``core_clk`` insertion of 2.43 ns at the first tree and 2.60 ns routed,
+within the budget of 3.1 ns.
