@@ -38,6 +38,10 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    18   e379e0a     ECO, slack checks    +0.566 (S)   0.000      +0.082 (S)   --          0         47,796     eco_release_1_1
    19   1c1432b     make signoff, both   +0.566 (S)   0.000      +0.082 (S)   --          0 (S)     47,796     release_1_1
    20   e95dd88     make signoff, both   +0.566 (S)   0.000      +0.082 (S)   --          0 (S)     47,796     release_1_1
+   21   (trial)     Synthesis, 12        --           --         --           --          --        44,846     release_2_0
+   22   0976709     GDS, sealed, 12      +0.678       0.000      +0.104       0           0         47,095     release_2_0
+   23   0976709     Sign-off, 12         +0.608 (S)   0.000      +0.098 (S)   0           3 (S)     47,095     release_2_0
+   24   a1eccb6     Mutants, 12          --           --         --           --          --        --         release_2_0
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -57,3 +61,10 @@ their DRC column counts the router's markers, and run 17 took a changed
 patch in a scratch checkout. Runs 19 and 20 built release 1.0 and its ECO from
 scratch and signed off both; the row gives release 1.1's figures, and
 release 1.0's were those of run 12 in both.
+Runs 21 to 24 are release 2.0, twelve containers, laid out afresh on a
+2,399 um die. Run 21 synthesized release 1.1's RTL with twelve containers
+in a scratch checkout, and its count is release 2.0's size in the plan;
+the later rows count release 2.0's RTL, with its event counters. Run 23's
+DRC column counts the kit's density rules that failed, with no other
+marker. Run 24 is three runs of the sign-off command's bench and mutant
+checks, repeated to show the equivalent mutant's proof decided each time.
