@@ -15,62 +15,63 @@ built with `CONTAINERS = 9` (runs/containers.rst gives the reason).
 
 ## Status
 
-**Release 1.1 is signed off**: tag `v1.1`, commit e95dd88. It is release
+**Release 1.1, commit e95dd88, is the signed-off chip.** It is release
 1.0 with one functional change, made as an ECO on 1.0's routed layout: a
 modem pause of any length now recovers every container, with each loss
-counted (section Release 1.1 below). On a clean checkout of that commit,
-`make signoff` (run 20) built release 1.0 from scratch and the ECO on it,
-gave SIGNOFF PASS for both (30 checks for 1.0, and 31 for 1.1 with its
-frozen check), passed every own check and its test on a bad input for
-both, and exited with status 0 in 64 minutes. signoff/pending is empty.
-runs/release_1_1.rst records the run.
+counted (section Release 1.1 below). Release 1.0, commit 5e6bedf, stays
+signed off and is still built by `make final` from the same RTL, bench
+and scripts. Releases are named here by their commits, since a fresh clone
+carries no tags.
 
-**Release 1.0** stays signed off: tag `v1.0`, commit 5e6bedf, by runs 12
-(`make signoff`) and 13 (`signoff run signoff/srm_chip.toml --release`),
-and it is still built by `make final` from the same RTL, bench and
-scripts. Run 12 found one fault of the project's own: `make signoff`
-exited with status 1 after a passing run, since it took only a bare
-"SIGNOFF PASS" as a pass. The commit after 5e6bedf mended the match, and
-run 20 shows the mended target exiting with status 0.
+**Release 2.0, the twelve-container chip, is in its first pass and not
+signed off.** It is release 1.1's function built with `CONTAINERS = 12`,
+with event counters that lose no count at twelve, laid out afresh on a
+2,399 um die (section Release 2.0 below). Its RTL is frozen from commit
+be97d52. Its first full pass (run 23) gave SIGNOFF FAIL with 27
+checks passed and three failed: mutants (25 of 30 against 26), DRC (three
+fill density rules just under their minimum) and record (no recorded
+figures yet). Since then a better bench test has raised the mutant catch
+to 27 of 30 (run 24), and denser fill has passed the kit's density deck on
+its own. Record stays in signoff/pending until release 2.0's closure.
 
 The figures in this README come from run 20 (commit e95dd88) for release
-1.1 and from run 12 (commit 5e6bedf) for release 1.0; run 20 gave the
-same layout, timing, power and check figures for release 1.0.
+1.1, from run 12 (commit 5e6bedf) for release 1.0 and from run 23
+(commit 0976709) for release 2.0, unless a row names another run.
 
-The RTL is frozen from commit 11a846f (doc/plan.rst, section 10). The one
-RTL change since is release 1.1's patch in eco/, for review finding R17
-and the cases that fail on release 1.0.
+The RTL of release 1.0 is frozen from commit 11a846f (the plan, section
+10). Releases 1.1 and 2.0 change it only through their patches in
+eco/ and release_2_0/.
 
 The targets of the specification are listed below against the measured
 results.
 
-| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) |
-|---|---|---|---|---|
-| Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 | +0.566 ns |
-| Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 | +0.082 ns |
-| core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script | 3.273 ns |
-| core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script | 0.381 ns |
-| Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script | 0.823 to 0.910 ns |
-| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass |
-| Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 | no global route of its own (ECO); 0 router markers, 0 antenna violations |
-| Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 | met |
-| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 | 11 of 11 items |
-| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 12, bench `+test=workload` | 48.96 Mb/s (440.64 over 9) |
-| Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst | 9 |
-| Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 12 | 38,626 synthesized cells, 47,796 placed |
-| Utilization | at most the placement density, 62% | 56.0% | 12 | 56.2% |
-| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 | 93.7 mW |
-| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.62% at 1.0 x (limit 1.6%) | 12 | VDD 1.685%, VSS 1.080% at 1.25 x peak; sign-off 0.62% |
-| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 | within 50% everywhere |
-| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 | within 50% on all 732 trunk nets |
-| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation | 16 chains of 472 to 475 flops shift 0011 whole |
-| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state | 1,275 RTL registers and 7,585 netlist flops known from 100 ns |
-| MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault | as release 1.0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control |
-| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 | 98.8% lines, 97.3% branches |
-| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it |
-| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff | 9 of 9 views agree |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) | Release 2.0 (run 23) |
+|---|---|---|---|---|---|
+| Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 | +0.566 ns | +0.608 ns |
+| Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 | +0.082 ns | +0.098 ns |
+| core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script | 3.273 ns | 2.597 ns (2.427 ns at the first tree) |
+| core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script | 0.381 ns | 0.437 ns |
+| Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script | 0.823 to 0.910 ns | 0.837 to 0.929 ns |
+| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass | **4 density markers** (GatPoly, Metal2, Metal3 fill, run 23), 0 with the new fill (run 25); 24 LVS items pass |
+| Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 | no global route of its own (ECO); 0 router markers, 0 antenna violations | 0, 0, 0 |
+| Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 | met | met |
+| Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 | 11 of 11 items | 11 of 11 items |
+| Payload per carried container | >= 48.93 Mb/s | 48.96 Mb/s (440.64 over 9) | 12, bench `+test=workload` | 48.96 Mb/s (440.64 over 9) | 48.96 Mb/s (587.52 over 12) |
+| Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst | 9 | 12 (built with 12) |
+| Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 12 | 38,626 synthesized cells, 47,796 placed | 47,095 synthesized cells, 58,397 placed |
+| Utilization | at most the placement density, 62% | 56.0% | 12 | 56.2% | 60.3% |
+| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 | 93.7 mW | 102.3 mW with the pads |
+| Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.62% at 1.0 x (limit 1.6%) | 12 | VDD 1.685%, VSS 1.080% at 1.25 x peak; sign-off 0.62% | VDD 1.258%, VSS 0.952% at 1.25 x 53.23 mW; sign-off 0.60% |
+| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 | within 50% everywhere | within 50% everywhere |
+| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 | within 50% on all 732 trunk nets | within 50% on all 607 trunk nets |
+| Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation | 16 chains of 472 to 475 flops shift 0011 whole | 16 chains of 573 to 575 flops, spare flops included |
+| No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state | 1,275 RTL registers and 7,585 netlist flops known from 100 ns | 1,542 RTL registers and 9,182 netlist flops known from 100 ns |
+| MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault | as release 1.0 | as release 1.0 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control | **25 of 30** in run 23; 27 of 30 and 18 of 20 after the better test (run 24) |
+| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 | 98.8% lines, 97.3% branches | 99.1% lines, 97.7% branches |
+| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it | **53 s** by the command's count in run 23, with other work beside it (R28) |
+| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff | 9 of 9 views agree | 9 of 9 views agree |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check | **SIGNOFF FAIL**, 27 passed; mutants, drc, record failed (run 23) |
 
 The power figures rest on the workload's activity, simulated without cell
 delays, so glitch power is left out; the IR and EM reports give the load
@@ -86,7 +87,7 @@ Liberty views.
 
 | Item | |
 |---|---|
-| Version | 1.0, tag `v1.0` |
+| Version | 1.0 |
 | Commit | 5e6bedf |
 | Signed off | the sealed, filled GDS of `srm_chip` built from that commit with `CONTAINERS = 9`: SIGNOFF PASS in `make signoff` (run 12, DRC with the extra rules) and in `signoff run signoff/srm_chip.toml --release` (run 13), every own check and its test passing |
 | Hand-off | `make handoff`: GDS, LEF abstract, netlist, SPEF at the maximum, nominal and minimum RC corners, Liberty at the slow, typical and fast corners, the pad table, and the IR, current-density and clock-trunk reports at 1.25 times peak; the SDC of each mode in constraints/; doc/integration.rst describes them |
@@ -136,7 +137,7 @@ with the same locked limits and a frozen table from 1.0's routed layout.
 
 | Item | |
 |---|---|
-| Version | 1.1, tag `v1.1` |
+| Version | 1.1 |
 | Commit | e95dd88 |
 | Signed off | the sealed, filled GDS of the ECO, built on release 1.0's routed layout from that commit: SIGNOFF PASS with signoff/srm_chip_eco.toml in `make signoff` (run 20), every own check and its test passing |
 | ECO | 821 cells added (20 flops, 795 gates, 6 buffers), 205 removed, 0 moved or resized, 2,205 nets routed again; final netlist proved equal to the patched RTL |
@@ -169,6 +170,45 @@ Left outside the sign-off, and written down where named:
 - The nine-container pause of the workload run still only bounds its
   receive slips; the regress run compares them exactly for one container.
 
+## Release 2.0
+
+Release 2.0 carries all twelve containers of the STM-4, where release 1.x
+carries nine. It is release 1.1's function built with `CONTAINERS = 12`,
+with its changes in release_2_0/srm_2_0.patch on release 1.1's copy, so
+releases 1.0 and 1.1 build as before. At twelve a long receive pause sends
+73.4 M receive store slips a second, more than the counter pipeline's
+60 M, and release 1.1 lost counts (design review, finding R27). Release
+2.0 gathers each container's slips in a pending count that one update
+adds in one go (interface specification, section 10.3). The layout is new:
+a 2,399 um die set by a core at 52%, supply straps at a 120 um pitch for
+the 53.2 mW core, a `core_clk` trunk to a root at the core's centre with a
+branch for each store cluster, and 63 groups of spare cells for a later
+metal-only change (the plan, section 12).
+
+![Routed srm_chip, release 2.0: twelve containers on a 2,399 um die](doc/images/srm_chip_2_0_routed.png)
+
+| Item | |
+|---|---|
+| Version | 2.0, first pass, not signed off |
+| RTL | frozen from commit be97d52 (the plan, section 12.6) |
+| Size | 44,846 cells at the first synthesis of release 1.1's RTL at twelve (run 21); 47,095 with the counter change |
+| First pass | runs 22 and 23 on commit 0976709: SIGNOFF FAIL, 27 checks passed; mutants (25 of 30), DRC (three fill density rules) and record failed; every own check and its test passed |
+| Since | a received-justification case on container 10 (27 of 30 and 18 of 20, run 24) and denser fill (run 25) |
+| Open | signoff/pending: record, until the closure run records release 2.0's figures |
+
+Left outside the sign-off, and written down where named:
+
+- The bench takes over its 40 s: 53 s by the sign-off command's count in
+  run 23 and 50 to 68 s in later runs with other work beside them. Its
+  five runs simulate 25.5 ms, and the chip's own logic takes about 95% of
+  the time. Folding seven runs into five and moving counter reads saved
+  1.4 ms (design review, finding R28 and weaknesses).
+- The counters' pending counts are not tested at their limit or across a
+  soft reset, and the queue's margin rests on an analysis and the model.
+- The mapper's lead is measured for every slot count at the top
+  profile's frame length only.
+- The power figures leave out glitch power, as for release 1.0.
+
 ## Using it
 
 The project needs the installed sign-off command `signoff`, OpenROAD,
@@ -178,8 +218,9 @@ synthesis, layout, simulation and equivalence tools named in tools/
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched copy, the layout flow through placement with its checks and the equivalence proof, and `signoff run --early` on the placed layout |
-| `make signoff` | Release 1.0's whole layout and release 1.1's ECO on it, the sign-off command in every mode and corner for each with its own configuration, then the own checks below and their tests on bad inputs for each; summary of both in build/signoff/summary.rpt (about an hour) |
+| `make ci` | The test command: `signoff run --only lock,design,bench` on releases 1.0 and 1.1, `--only lock,design,bench,coverage,mutants` on release 2.0, and beside them release 2.0's layout flow through placement with its checks and the equivalence proof, and `signoff run --early` on its placed layout (12 minutes in a dry run) |
+| `make signoff` | Release 1.0's whole layout, release 1.1's ECO on it and release 2.0's layout, the sign-off command in every mode and corner for each with its own configuration, then the own checks below and their tests on bad inputs for each; summary of all three in build/signoff/summary.rpt. `RELEASES="2.0"` picks some of them |
+| `make r20-TARGET` | Any target below on release 2.0 (`make r20-final`, `make r20-scan-sim`), in build/flow12 and build/release_2_0 |
 | `make eco` | Release 1.1: the patch in eco/ on a copy of the RTL and bench, the changed logic as an ECO on release 1.0's routed layout, to its sealed, filled GDS in build/flow/results/ihp-sg13g2/srm_chip/eco |
 | `make sim` | Every bench run on the RTL |
 | `make cases` | Case files in tests/cases from the reference model in model/ |
@@ -209,4 +250,6 @@ synthesis, layout, simulation and equivalence tools named in tools/
   `--only power,bench`), and those of release 1.1's configuration
   (`srm_chip-eco`) from run 18 and its bench; runs 12, 13 and 20 matched
   them.
+- runs/release_2_0.rst: release 2.0's first synthesis, layout and
+  sign-off runs, with the worst path of each mode.
 - signoff/pending: what is not met yet, with its figure.
