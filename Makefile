@@ -173,8 +173,11 @@ signoff-1.0: final picture-final
 signoff-1.1: eco eco-picture
 	$(call signoff_release,1.1,$(ECO_SIGNOFF_CONFIG),$(ECO_OWN_VARS))
 
+# The layout stages of the flow do not run side by side, so release
+# 2.0's layout is built with one job while the other releases are signed
+# off
 signoff-2.0: r20-src
-	-@$(MAKE) --no-print-directory $(R20_VARS) final picture-final
+	-@$(MAKE) -j1 --no-print-directory $(R20_VARS) final picture-final
 	$(call signoff_release,2.0,$(R20_SIGNOFF_CONFIG),$(R20_OWN_VARS))
 
 # Every release picked must pass; one that did not run counts as failed.
