@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------
-.. release_2_0.rst  Runs 21 to 24, release 2.0's first pass
+.. release_2_0.rst  Runs 21 to 25, release 2.0's first pass
 .. ----------------------------------------------------------------
 
 =====================================================
-Runs 21 to 24: release 2.0, twelve containers
+Runs 21 to 25: release 2.0, twelve containers
 =====================================================
 
 Release 2.0 is release 1.1's function built with twelve containers and
@@ -188,3 +188,21 @@ Release 1.0's bench with the same setting also proved it (26 of 30, 16 of
 flag, a 512x32 read enable during writes and a receive store state
 compare in all, and a 256x32 read enable and a pointer generator skid
 case in control, each of which release 1.x also left.
+
+Run 25: DRC with the new fill
+=============================
+
+``signoff run signoff/srm_chip12.toml --only drc`` on run 22's routed
+layout with the fill of commit c74e4d4, in 45 minutes, with other runs
+beside it. The kit's 863 rules with the density deck and the extra rules
+found no marker.
+
+From the run's report.json:
+
+.. code-block:: text
+
+   drc: pass, 2719.2 s; drc_violations 0
+   gds/wires  0 shapes of the database are missing from the GDS
+   gds/cells  0 cells differ between the GDS and the database
+   deck       ran 863 KLayout rules, density
+   note       not counted: 1046 markers inside black boxes, where a bond pad meets its I/O cell
