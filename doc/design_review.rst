@@ -183,7 +183,7 @@ bench (the patch in release_2_0/).
      - Medium
      - One equivalent mutant's proof stayed undecided in one run of eight, so CI could fail on an unchanged commit while the catch stood at the bar.
      - Every tool of the sign-off command gets three times its default time-out (``patience = 3``). The bar is unchanged.
-     - Mutant runs of release 2.0 (run 23 and the three of run 24) and of release 1.0's bench, all with the new setting: mutant 14 proved equivalent in each of the five
+     - Mutant runs of release 2.0 (run 23 and the three of run 24) and of release 1.0's bench, all with the new setting, and run 26 of all three releases: mutant 14 proved equivalent in each of the eight
    * - R26
      - Low
      - A fresh clone has no tags, so release names that point at tags lead a new user nowhere.
@@ -337,7 +337,7 @@ a CI dry run of commit 0b4c641, the proof stayed undecided, the mutant
 counted as a survivor, and the check failed at 25 of 30. A CI run can so
 fail on the same commit that passed before.
 With every tool's time-out at three times its default (R25), the proof
-was decided in each of the five runs since, four of them on release 2.0.
+was decided in each of the eight runs since, five of them on release 2.0.
 
 Checked and holding: die of 2,364 um a side as built from the ring (the
 plan's estimate was 2,320 um) and a core of about 1,600 um at 52%; SRAM

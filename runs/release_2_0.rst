@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------
-.. release_2_0.rst  Runs 21 to 25, release 2.0's first pass
+.. release_2_0.rst  Runs 21 to 26, release 2.0's first pass
 .. ----------------------------------------------------------------
 
 =====================================================
-Runs 21 to 25: release 2.0, twelve containers
+Runs 21 to 26: release 2.0, twelve containers
 =====================================================
 
 Release 2.0 is release 1.1's function built with twelve containers and
@@ -206,3 +206,40 @@ From the run's report.json:
    gds/cells  0 cells differ between the GDS and the database
    deck       ran 863 KLayout rules, density
    note       not counted: 1046 markers inside black boxes, where a bond pad meets its I/O cell
+
+Run 26: make signoff of all three releases
+==========================================
+
+``make signoff THREADS=8`` on a clean checkout of commit 2d38d79 with an
+empty HOME, in 84 minutes. It built release 1.0's layout, the ECO of
+release 1.1 on it and release 2.0's layout, and ran the sign-off command
+on the three side by side (3, 3 and 7 jobs), each followed by its own
+checks and their tests on bad inputs.
+
+.. code-block:: text
+
+   release 1.0: SIGNOFF PASS srm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release 1.1: SIGNOFF PASS srm_chip-eco: 31 passed; not applicable: rebuilt, levels, faults
+   release 2.0: SIGNOFF OPEN srm_chip12 (not signed off): 29 passed; open: record;
+                not applicable: frozen, rebuilt, levels, faults
+   release 1.0: 0 failed
+   release 1.1: 0 failed
+   release 2.0: 1 failed
+
+Every own check and every test on a bad input passed for all three
+releases; the one count against release 2.0 is its verdict, which is
+OPEN and not PASS, so ``make signoff`` exited with status 2, as it must
+while a release is not signed off. Releases 1.0 and 1.1 gave the figures
+of runs 12 and 20 (setup +0.566 ns, hold +0.079 and +0.082 ns, mutants 26
+of 30). Release 2.0 gave setup +0.608 ns and hold +0.098 ns with the same
+worst paths as run 23, 0 DRC markers with the new fill, mutants 27 of 30
+and 18 of 20, coverage 99.1% of lines and 97.7% of branches, and 16 scan
+chains of 573 to 575 flops. The bench took 55.8 s by the command's count,
+with the other two sign-off runs beside it. Mutant 14 was proved
+equivalent in each of the three releases' runs.
+
+A first attempt of this run, on commit a210ecd, built releases 1.0 and
+1.1 but stopped in release 2.0's floorplan stage ("No rule to make target
+2_1_floorplan.sdc"), because the flow's stages ran with the jobs of the
+side-by-side sign-off runs. It was stopped, and commit 2d38d79 builds
+release 2.0's layout with one job.

@@ -43,6 +43,7 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    23   0976709     Sign-off, 12         +0.608 (S)   0.000      +0.098 (S)   0           3 (S)     47,095     release_2_0
    24   a1eccb6     Mutants, 12          --           --         --           --          --        --         release_2_0
    25   c74e4d4     DRC, 12              --           --         --           --          0 (S)     --         release_2_0
+   26   2d38d79     make signoff, all    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -70,4 +71,6 @@ DRC column counts the kit's density rules that failed, with no other
 marker. Run 24 is three runs of the sign-off command's bench and mutant
 checks, repeated to show the equivalent mutant's proof decided each time.
 Run 25 is the command's DRC check alone on run 22's layout with release
-2.0's new fill.
+2.0's new fill. Run 26 built and signed off all three releases from a
+clean checkout; its row gives release 2.0's figures, and releases 1.0 and
+1.1 gave those of runs 12 and 20.
