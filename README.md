@@ -21,7 +21,12 @@ modem pause of any length now recovers every container, with each loss
 counted (section Release 1.1 below). Release 1.0, commit 5e6bedf, stays
 signed off and is still built by `make final` from the same RTL, bench
 and scripts. Releases are named here by their commits, since a fresh clone
-carries no tags.
+carries no tags. On a clean checkout of commit 2d38d79, `make signoff`
+(run 26) built and signed off all three releases side by side in 84
+minutes: SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31
+checks, frozen included), with every own check and its test on a bad
+input passing, and SIGNOFF OPEN for release 2.0, which made the command
+exit with status 2 as it must while a release is not signed off.
 
 **Release 2.0, the twelve-container chip, is in its first pass and not
 signed off.** It is release 1.1's function built with `CONTAINERS = 12`,
@@ -30,13 +35,17 @@ with event counters that lose no count at twelve, laid out afresh on a
 be97d52. Its first full pass (run 23) gave SIGNOFF FAIL with 27
 checks passed and three failed: mutants (25 of 30 against 26), DRC (three
 fill density rules just under their minimum) and record (no recorded
-figures yet). Since then a better bench test has raised the mutant catch
-to 27 of 30 (run 24), and denser fill has passed the kit's density deck on
-its own. Record stays in signoff/pending until release 2.0's closure.
+figures yet). A better bench test then raised the mutant catch to 27 of
+30 (run 24), and denser fill for release 2.0 alone cleared the DRC (run
+25). In run 26 release 2.0 gave SIGNOFF OPEN, 29 checks passed, with only
+record open, in signoff/pending until release 2.0's closure, and every
+own check and test passed.
 
 The figures in this README come from run 20 (commit e95dd88) for release
-1.1, from run 12 (commit 5e6bedf) for release 1.0 and from run 23
-(commit 0976709) for release 2.0, unless a row names another run.
+1.1, from run 12 (commit 5e6bedf) for release 1.0 and from run 26
+(commit 2d38d79) for release 2.0, unless a row names another run. Run 26
+gave the figures of runs 12 and 20 for releases 1.0 and 1.1, and run 23's
+layout figures for release 2.0.
 
 The RTL of release 1.0 is frozen from commit 11a846f (the plan, section
 10). Releases 1.1 and 2.0 change it only through their patches in
@@ -45,14 +54,14 @@ eco/ and release_2_0/.
 The targets of the specification are listed below against the measured
 results.
 
-| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) | Release 2.0 (run 23) |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) | Release 2.0 (run 26) |
 |---|---|---|---|---|---|
 | Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 | +0.566 ns | +0.608 ns |
 | Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 | +0.082 ns | +0.098 ns |
 | core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script | 3.273 ns | 2.597 ns (2.427 ns at the first tree) |
 | core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script | 0.381 ns | 0.437 ns |
 | Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script | 0.823 to 0.910 ns | 0.837 to 0.929 ns |
-| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass | **4 density markers** (GatPoly, Metal2, Metal3 fill, run 23), 0 with the new fill (run 25); 24 LVS items pass |
+| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass | 0 markers (main and extra rules, density) with the new fill; 4 density markers in run 23; 24 LVS items pass |
 | Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 | no global route of its own (ECO); 0 router markers, 0 antenna violations | 0, 0, 0 |
 | Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 | met | met |
 | Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 | 11 of 11 items | 11 of 11 items |
@@ -67,11 +76,11 @@ results.
 | Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation | 16 chains of 472 to 475 flops shift 0011 whole | 16 chains of 573 to 575 flops, spare flops included |
 | No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state | 1,275 RTL registers and 7,585 netlist flops known from 100 ns | 1,542 RTL registers and 9,182 netlist flops known from 100 ns |
 | MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault | as release 1.0 | as release 1.0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control | **25 of 30** in run 23; 27 of 30 and 18 of 20 after the better test (run 24) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control | 27 of 30 (90%); 18 of 20 in control (25 of 30 in run 23, before the better test) |
 | Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 | 98.8% lines, 97.3% branches | 99.1% lines, 97.7% branches |
-| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it | **53 s** by the command's count in run 23, with other work beside it (R28) |
+| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it | **55.8 s** by the command's count, with the other releases' sign-off beside it; 53 s in run 23 (R28, not met) |
 | Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff | 9 of 9 views agree | 9 of 9 views agree |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check | **SIGNOFF FAIL**, 27 passed; mutants, drc, record failed (run 23) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check | **SIGNOFF OPEN**, 29 passed, record open (run 23: FAIL on mutants, drc, record) |
 
 The power figures rest on the workload's activity, simulated without cell
 delays, so glitch power is left out; the IR and EM reports give the load
@@ -194,12 +203,13 @@ metal-only change (the plan, section 12).
 | Size | 44,846 cells at the first synthesis of release 1.1's RTL at twelve (run 21); 47,095 with the counter change |
 | First pass | runs 22 and 23 on commit 0976709: SIGNOFF FAIL, 27 checks passed; mutants (25 of 30), DRC (three fill density rules) and record failed; every own check and its test passed |
 | Since | a received-justification case on container 10 (27 of 30 and 18 of 20, run 24) and denser fill (run 25) |
+| Run 26 | `make signoff` on commit 2d38d79: SIGNOFF OPEN, 29 checks passed, record open; every own check and its test passed |
 | Open | signoff/pending: record, until the closure run records release 2.0's figures |
 
 Left outside the sign-off, and written down where named:
 
-- The bench takes over its 40 s: 53 s by the sign-off command's count in
-  run 23 and 50 to 68 s in later runs with other work beside them. Its
+- The bench takes over its 40 s: 55.8 s by the sign-off command's count
+  in run 26 and 50 to 68 s in other runs, each with other work beside it. Its
   five runs simulate 25.5 ms, and the chip's own logic takes about 95% of
   the time. Folding seven runs into five and moving counter reads saved
   1.4 ms (design review, finding R28 and weaknesses).
