@@ -156,3 +156,12 @@ max    = 12
 figure = "container_payload_mbps"
 value  = "bench_payload_mbps / bench_containers"
 min    = 48.93                        # half a byte a frame below 48.96; a justification in the window moves one byte
+
+# Outline, from release 2.0's RTL freeze: a square die of 2,399 um. At
+# twelve containers the core at 52% starting utilization sets it, 1,678.5
+# um for 788,763 um2 of standard cells and 676,273 um2 of SRAM, larger
+# than the 1,644 um core that the ring of 21 pads a side leaves
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5755201
