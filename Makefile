@@ -60,11 +60,11 @@ ci-r20-function: r20-src
 	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/ci-r20-function
 
-# Release 2.0's flow through placement, its checks and the proof of the
-# placed netlist. Releases 1.0 and 1.1 are frozen: make signoff lays
-# them out again from scratch.
+# Release 2.0's flow through placement, its checks, the proof of the
+# placed netlist and the frozen outline's test. Releases 1.0 and 1.1 are
+# frozen: make signoff lays them out again from scratch.
 ci-r20-flow: r20-src
-	$(MAKE) --no-print-directory $(R20_VARS) ci-flow
+	$(MAKE) --no-print-directory $(R20_VARS) ci-flow outline-test
 
 # Constraints and taps on the placed layout
 ci-r20-early: r20-src
@@ -112,8 +112,10 @@ SIGNOFF_SUMMARY := build/signoff/summary.rpt
 OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
-# Release 2.0's clock is also reported at every tree stage
+# Release 2.0's clock is also reported at every tree stage, and its
+# frozen outline must stop a netlist that needs a larger core
 OWN_CHECKS_2.0  := $(OWN_CHECKS) clock-report-stages
+OWN_TESTS_2.0   := $(OWN_TESTS) outline-test
 
 # Releases 1.0 and 1.1 are signed off while release 2.0 is laid out, and
 # release 2.0 after that, so that the machine's cores are shared out
@@ -140,7 +142,7 @@ define signoff_release
 	  failed=$$((failed + 1)); \
 	  printf '%-24s %s %s\n' worst-paths FAIL "$$(tail -1 build/signoff/$(1)-own/worst-paths.log)" >> build/signoff/$(1)-summary.rpt; \
 	fi; \
-	for check in $(or $(OWN_CHECKS_$(1)),$(OWN_CHECKS)) $(OWN_TESTS); do \
+	for check in $(or $(OWN_CHECKS_$(1)),$(OWN_CHECKS)) $(or $(OWN_TESTS_$(1)),$(OWN_TESTS)); do \
 	  echo "==== $(1) $$check"; \
 	  if $(MAKE) --no-print-directory -j1 $(3) $$check > build/signoff/$(1)-own/$$check.log 2>&1; then \
 	    result=PASS; \

@@ -18,6 +18,12 @@ include $(abspath $(dir $(DESIGN_CONFIG)))/config.mk
 # then reaches 2% at 130 mW of load, against 83 mW at 180 um.
 export SRM_STRAP_PITCH = 120.0
 
+# The outline is frozen with the RTL, so that the floorplan, pad table and
+# spare cells keep their places. The outline script reports what the 52%
+# rule gives for each netlist and stops when this die is the smaller.
+# Core 360.00 362.88 2039.04 2041.20.
+export SRM_FROZEN_DIE  = 2399.00
+
 # ================================================================
 # Placement
 # ================================================================

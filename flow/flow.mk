@@ -48,6 +48,7 @@ SYNTH_DIR := $(BUILD)/synth
 ORFS_DIRS := $(foreach d,results logs objects reports,$(BUILD)/$(d)/ihp-sg13g2/srm_chip)
 RESULTS   := $(BUILD)/results/ihp-sg13g2/srm_chip/base
 REPORTS   := $(BUILD)/checks
+SETTINGS  := $(BUILD)/settings
 THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
@@ -59,7 +60,7 @@ FLOW_SDC    := $(ROOT)/constraints/srm_chip_flow.sdc
 CLOCK_PORTS := add_clk core_clk mdm_clk
 EQUIV_HOLD  := scan_en=0
 
-.PHONY: synth outline floorplan place cts grt route final clock-report picture picture-final \
+.PHONY: synth outline outline-test floorplan place cts grt route final clock-report picture picture-final \
         clock-report-test utilization utilization-test check-floorplan check-floorplan-test ci-checks equiv ci-flow clean-flow
 .DELETE_ON_ERROR:
 
@@ -111,11 +112,34 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(wildcard $(ROOT)/constraints/*.sdc) $(TOOL
 # ================================================================
 outline: $(BUILD)/outline.mk
 
-$(BUILD)/outline.mk: $(SYNTH_DIR)/$(TOP).v $(ROOT)/flow/outline.tcl
+# A release with a frozen die (SRM_FROZEN_DIE in its floorplan settings)
+# keeps it, and its netlist must fit the core at 52% utilization
+OUTLINE_FROZEN = $$(awk '$$2 == "SRM_FROZEN_DIE" { print $$4 }' $(SETTINGS)/floorplan.mk)
+
+$(BUILD)/outline.mk: $(SYNTH_DIR)/$(TOP).v $(ROOT)/flow/outline.tcl $(SETTINGS)/floorplan.mk
 	OUTLINE_LEFS="$(LEFS)" OUTLINE_LIBS="$(SLOW_LIBS)" OUTLINE_NETLIST=$< \
-	OUTLINE_TOP=$(TOP) OUTLINE_DIR=$(BUILD) \
+	OUTLINE_TOP=$(TOP) OUTLINE_DIR=$(BUILD) OUTLINE_FROZEN_DIE=$(OUTLINE_FROZEN) \
 	$(call pnr_script,$(ROOT)/flow/outline.tcl,$(BUILD)/outline.log)
 	cat $(BUILD)/outline.rpt
+
+# A frozen outline must stop a netlist that needs a larger core: the
+# netlist with one 512x32 SRAM more
+OUTLINE_TEST_DIR := $(REPORTS)/outline_test
+
+outline-test: $(SYNTH_DIR)/$(TOP).v $(ROOT)/flow/outline.tcl $(SETTINGS)/floorplan.mk
+	test -n "$(OUTLINE_FROZEN)" || { echo "outline-test: this release has no frozen die"; exit 1; }
+	rm -rf $(OUTLINE_TEST_DIR) && mkdir -p $(OUTLINE_TEST_DIR)
+	awk 'NR == FNR { if ($$1 == "endmodule") last = FNR; next } \
+	     FNR == last { print "  RM_IHPSG13_1P_512x32_c2_bm_bist outline_test_sram ();" } 1' $< $< \
+	    >$(OUTLINE_TEST_DIR)/$(TOP)_larger.v
+	grep -c outline_test_sram $(OUTLINE_TEST_DIR)/$(TOP)_larger.v
+	if ( OUTLINE_LEFS="$(LEFS)" OUTLINE_LIBS="$(SLOW_LIBS)" OUTLINE_NETLIST=$(OUTLINE_TEST_DIR)/$(TOP)_larger.v \
+	     OUTLINE_TOP=$(TOP) OUTLINE_DIR=$(OUTLINE_TEST_DIR) OUTLINE_FROZEN_DIE=$(OUTLINE_FROZEN) \
+	     $(call pnr_script,$(ROOT)/flow/outline.tcl,$(OUTLINE_TEST_DIR)/outline.log) ) >/dev/null; then \
+	    echo "outline-test: a netlist with one SRAM more passed the frozen outline"; exit 1; \
+	fi
+	grep '^outline: the frozen' $(OUTLINE_TEST_DIR)/outline.log
+	@echo "outline.tcl stops a netlist with one 512x32 SRAM more under the frozen die"
 
 # ================================================================
 # Layout stages
@@ -138,7 +162,6 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v $(BUILD)/outline.mk
 # its own section of config.mk (and of config12.mk for release 2.0)
 # change. Each section is copied to settings/, and the copy is written
 # only when its text differs.
-SETTINGS := $(BUILD)/settings
 FLOW_DIR := $(ROOT)/flow
 
 SECTION_floorplan := ^(Inputs|Floorplan)?$$

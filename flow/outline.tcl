@@ -137,6 +137,16 @@ if {$needed_core > $ring_core} {
     set die_side  $ring_die
     set limit     "pad ring"
 }
+set rule_die [expr {ceil($die_side)}]
+
+# A frozen release keeps its die whatever synthesis gives, because its
+# floorplan, pad table and spare cells stand on it. The rule's figures are
+# still reported, and the build stops when the frozen core is the smaller.
+set frozen [expr {[info exists ::env(OUTLINE_FROZEN_DIE)] && $::env(OUTLINE_FROZEN_DIE) ne ""}]
+if {$frozen} {
+    set die_side $::env(OUTLINE_FROZEN_DIE)
+    set limit    "frozen die"
+}
 
 # Core corners on the site and row grid, which the 0.42 um track grid
 # of the horizontal layers shares
@@ -148,6 +158,12 @@ set core_y1  [expr {$core_y0 + ceil(($die_side - $core_y0 - ($pad_band + $ring_s
 
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set start_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+if {$frozen && ($start_utilization > 100.0 * $utilization || $die_side < ceil($ring_die))} {
+    puts [format "outline: the frozen %.2f um die leaves a core of %.0f um2, below the %.0f um2 that %.0f%% utilization needs (a %.2f um die)" \
+              $die_side $core_area [expr {($cell_area + $macro_area) / $utilization}] [expr {100.0 * $utilization}] $rule_die]
+    exit 1
+}
 
 # ================================================================
 # Results
@@ -168,6 +184,7 @@ puts $rpt [format "%-28s %12.0f um2" "SRAM area" $macro_area]
 puts $rpt [format "%-28s %12.1f um" "core side at 52%" $needed_core]
 puts $rpt [format "%-28s %12.1f um" "core side from pad ring" $ring_core]
 puts $rpt [format "%-28s %12s" "outline set by" $limit]
+puts $rpt [format "%-28s %12.2f um" "die side by the rule" $rule_die]
 puts $rpt [format "%-28s %12.2f um" "die side" $die_side]
 puts $rpt [format "%-28s %.2f %.2f %.2f %.2f" "core" $core_x0 $core_y0 $core_x1 $core_y1]
 puts $rpt [format "%-28s %12.1f %%" "starting utilization" $start_utilization]
