@@ -315,6 +315,7 @@ HANDOFF_LIBS_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                      $(PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                      $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 HANDOFF_MODELS    := $(foreach c,slow typ fast,$(HANDOFF_DIR)/$(TOP)_$(c).lib)
+PINOUT_TABLE      := $(HANDOFF_DIR)/$(TOP)_pinout.rst
 
 # Slow cells with maximum wires, fast with minimum, as sign-off pairs them
 HANDOFF_RC_slow := max
@@ -345,13 +346,17 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_VIEWS) $(FLOW_DIR)/handoff.tcl
 # Every view names the die and each of its ports
 HANDOFF_CHECK = python3 $(ROOT)/scripts/check_handoff.py --top $(TOP) --def $(RESULTS)/6_final.def
 
-handoff-check: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_MODELS)
-	$(HANDOFF_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds $(addprefix --view ,$(HANDOFF_VIEWS) $(HANDOFF_MODELS)) \
+# The pad table and the power reports are held to the die's ports and
+# outline as well
+HANDOFF_REPORTS := $(PINOUT_TABLE) $(foreach r,ir em trunks,$(HANDOFF_DIR)/$(TOP)_$(r).rpt)
+
+handoff-check: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(PINOUT_TABLE) handoff-power
+	$(HANDOFF_CHECK) --gds $(HANDOFF_DIR)/$(TOP).gds $(addprefix --view ,$(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_REPORTS)) \
 	    >$(HANDOFF_DIR)/check.rpt; status=$$?; cat $(HANDOFF_DIR)/check.rpt; exit $$status
 
 # A LEF abstract, a SPEF and a timing model that each lack one port must
 # fail, and so must a SPEF without that port's net
-handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_typ.lib
+handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_typ.lib $(PINOUT_TABLE) handoff-power
 	mkdir -p $(REPORTS)
 	sed '/^  PIN spi_miso$$/,/^  END spi_miso$$/d' $(HANDOFF_DIR)/$(TOP).lef >$(REPORTS)/handoff_bad.lef
 	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lef >$(REPORTS)/handoff_bad_lef.rpt
@@ -367,11 +372,22 @@ handoff-test: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_typ.lib
 	sed 's/pin *( *"\?spi_miso"\? *)/pin (spi_mosi_copy)/' $(HANDOFF_DIR)/$(TOP)_typ.lib >$(REPORTS)/handoff_bad.lib
 	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad.lib >$(REPORTS)/handoff_bad_lib.rpt
 	grep -q '^FAIL .*spi_miso' $(REPORTS)/handoff_bad_lib.rpt
-	@echo "check_handoff fails a LEF, a SPEF and a Liberty model that lack spi_miso, and a SPEF without its net"
+	awk '$$2 == "spi_miso" { $$6 = "9999.0" } 1' $(PINOUT_TABLE) >$(REPORTS)/handoff_bad_pinout.rst
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad_pinout.rst >$(REPORTS)/handoff_bad_pinout.rpt
+	grep -q '^FAIL .*spi_miso.* lies off the' $(REPORTS)/handoff_bad_pinout.rpt
+	awk 'column && !moved { $$column = "-5.0"; moved = 1 } \
+	     !moved { column = 0; for (i = 1; i <= NF; i++) if ($$i == "x_um") column = i } 1' \
+	    $(HANDOFF_DIR)/$(TOP)_ir.rpt >$(REPORTS)/handoff_bad_ir.rpt
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad_ir.rpt >$(REPORTS)/handoff_bad_ir.check
+	grep -q '^FAIL .* lies off the' $(REPORTS)/handoff_bad_ir.check
+	sed 's/^layout .*/layout               5_route.def (routed)/' $(HANDOFF_DIR)/$(TOP)_em.rpt >$(REPORTS)/handoff_bad_em.rpt
+	! $(HANDOFF_CHECK) --view $(REPORTS)/handoff_bad_em.rpt >$(REPORTS)/handoff_bad_em.check
+	grep -q '^FAIL .*made from layout 5_route.def' $(REPORTS)/handoff_bad_em.check
+	@echo "check_handoff fails a LEF, a SPEF and a Liberty model that lack spi_miso, a SPEF without its net,"
+	@echo "a pad table with spi_miso off the die, an IR report with a pad off it and an EM report of another layout"
 
 # Pad table, numbered clockwise from the west end of the north side. The
 # committed copy in doc/ is the one that the integration notes include.
-PINOUT_TABLE := $(HANDOFF_DIR)/$(TOP)_pinout.rst
 PINOUT_COPY  := $(ROOT)/doc/$(TOP)_pinout.rst
 PINOUT_CHECK  = python3 $(ROOT)/scripts/check_pinout.py --plan $(ROOT)/doc/plan.rst \
                 --floorplan $(ROOT)/scripts/check_floorplan.tcl

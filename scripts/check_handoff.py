@@ -133,7 +133,63 @@ def gds_view(path, top):
     return (box.width(), box.height()), None
 
 
-VIEWS = {".lef": lef_view, ".v": verilog_view, ".spef": spef_view, ".lib": liberty_view, ".gds": gds_view}
+def pinout_view(path, top):
+    """Ports of the pad table, and each bond pad centre as a point to lie on the die."""
+    ports = {}
+    points = []
+    rows = 0
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) != 7 or not fields[0].isdigit():
+                continue
+            number, name, cell, side, x, y, direction = fields
+            rows += 1
+            points.append((f"pad {number} ({name})", float(x), float(y)))
+            if direction != "supply":
+                ports[name] = {"in": "input", "out": "output", "inout": "inout"}.get(direction, direction)
+    if rows == 0:
+        raise ValueError("no pad rows")
+    return None, ports, [], points
+
+
+# The routed DEF's file name, which every power report must name
+LAYOUT = [None]
+
+
+def report_view(path, top):
+    """A power report: it names the top and the routed DEF, and each of its points lies on the die."""
+    with open(path) as file:
+        lines = file.read().splitlines()
+    title = next((line for line in lines if line.strip()), "")
+    if not title.startswith(f"{top} "):
+        raise ValueError(f"title \"{title}\" does not name {top}")
+    layout = next((line.split()[1] for line in lines if line.startswith("layout ") and len(line.split()) > 1), None)
+    if layout != LAYOUT[0]:
+        raise ValueError(f"made from layout {layout}, not from {LAYOUT[0]}")
+    points = []
+    columns = None
+    for line in lines:
+        fields = line.split()
+        if "x_um" in fields and "y_um" in fields:
+            columns = (fields.index("x_um"), fields.index("y_um"), len(fields))
+            continue
+        if columns and not fields:
+            columns = None
+            continue
+        if columns:
+            x, y, count = columns
+            try:
+                label = " ".join(field for field in fields if not re.fullmatch(r"[-+\d.]+", field))
+                points.append((label, float(fields[x]), float(fields[y])))
+            except (IndexError, ValueError):
+                raise ValueError(f"unparsed line under x_um and y_um: {line.strip()}")
+    return None, None, [], points
+
+
+VIEWS = {".lef": lef_view, ".v": verilog_view, ".spef": spef_view, ".lib": liberty_view, ".gds": gds_view,
+         "_pinout.rst": pinout_view, "_ir.rpt": report_view, "_em.rpt": report_view,
+         "_trunks.rpt": report_view}
 
 
 # ================================================================
@@ -169,6 +225,7 @@ def main():
     args = parser.parse_args()
 
     die, ports, supplies = read_def(args.def_file)
+    LAYOUT[0] = args.def_file.rsplit("/", 1)[-1]
     failed = 0
     views = list(args.view) + ([args.gds] if args.gds else [])
     if not views:
@@ -180,10 +237,14 @@ def main():
         try:
             if suffix is None:
                 raise ValueError("unknown kind of view")
-            size, view_ports, *own_faults = VIEWS[suffix](path, args.top)
+            size, view_ports, *extra = VIEWS[suffix](path, args.top)
+            own_faults = extra[0] if extra else []
+            points = extra[1] if len(extra) > 1 else []
             tolerance = 2 * args.seal if suffix == ".gds" else 0.001
-            faults = compare(die, ports, supplies, size, view_ports, tolerance)
-            faults += [fault for found in own_faults for fault in found]
+            faults = compare(die, ports, supplies, size, view_ports, tolerance) + list(own_faults)
+            for what, x, y in points:
+                if not (0 <= x <= die[0] and 0 <= y <= die[1]):
+                    faults.append(f"{what} at ({x:.1f}, {y:.1f}) um lies off the {die[0]:.0f} um die")
         except (OSError, ValueError, AttributeError) as error:
             faults = [f"not read: {error}"]
         if faults:
@@ -191,7 +252,14 @@ def main():
             for fault in faults:
                 print(f"FAIL {path}: {fault}")
         else:
-            counted = f"{len(set(view_ports) - supplies)} signal ports" if view_ports is not None else "top cell"
+            if view_ports is not None:
+                counted = f"{len(set(view_ports) - supplies)} signal ports"
+            elif points:
+                counted = f"{len(points)} points on the die"
+            elif suffix.endswith(".rpt"):
+                counted = f"made from {LAYOUT[0]}"
+            else:
+                counted = "top cell"
             print(f"PASS {path}: {counted}, die {die[0]:.0f} x {die[1]:.0f} um")
 
     print(f"{len(views) - failed} of {len(views)} views agree with the die of {len(ports)} signal ports")

@@ -136,7 +136,7 @@ $(GRID_DIR)/grid.figures: $(POWER_DEPS) $(POWER_DIR)/power.rpt
 	  || { tail -20 $(POWER_DIR)/grid.log; exit 1; }
 
 # The reports of ir, em and trunks are also hand-off views
-POWER_HANDOFF := $(POWER_ROOT)/build/handoff/$(TOP)
+POWER_HANDOFF := $(HANDOFF_DIR)/$(TOP)
 
 ir: $(GRID_DIR)/grid.figures
 	$(call power_judge,$(POWER_SCRIPTS)/ir.tcl,$(POWER_DIR)/ir.log,$(POWER_DIR)/ir.rpt,\
