@@ -112,10 +112,11 @@ SIGNOFF_SUMMARY := build/signoff/summary.rpt
 OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
-# Release 2.0's clock is also reported at every tree stage, and its
-# frozen outline must stop a netlist that needs a larger core
-OWN_CHECKS_2.0  := $(OWN_CHECKS) clock-report-stages
-OWN_TESTS_2.0   := $(OWN_TESTS) outline-test
+# Release 2.0's clock is also reported at every tree stage, its spare
+# cells are tabled for the hand-off, and its frozen outline must stop a
+# netlist that needs a larger core
+OWN_CHECKS_2.0  := $(OWN_CHECKS) clock-report-stages spare-cells
+OWN_TESTS_2.0   := $(OWN_TESTS) outline-test spare-cells-test
 
 # Releases 1.0 and 1.1 are signed off while release 2.0 is laid out, and
 # release 2.0 after that, so that the machine's cores are shared out

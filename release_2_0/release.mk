@@ -44,7 +44,8 @@ R20_OWN_VARS = $(R20_VARS) \
                BENCH_FILES="$(call R20_FILES,bench)" BENCH_BUILD=$(R20_BUILD)/tb \
                DFT_BUILD=$(R20_BUILD)/dft DFT_FLOW=$(ROOT)/build/flow12 \
                MBIST_FAULT_BUILD=$(R20_BUILD)/mbist_fault POWER_DIR=$(R20_BUILD)/power \
-               HANDOFF_DIR=$(R20_BUILD)/handoff PINOUT_COPY=$(ROOT)/doc/srm_chip_2_0_pinout.rst
+               HANDOFF_DIR=$(R20_BUILD)/handoff PINOUT_COPY=$(ROOT)/doc/srm_chip_2_0_pinout.rst \
+               SPARE_COPY=$(ROOT)/doc/srm_chip_2_0_spare_cells.rst
 
 r20-%: r20-src
 	$(MAKE) --no-print-directory $(R20_OWN_VARS) $*

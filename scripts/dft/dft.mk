@@ -201,3 +201,62 @@ four-state-netlist-test: $(DFT_CELLS)
 	@echo "four-state-netlist-test: PASS, four-state-netlist fails a flip-flop without reset"
 
 dft-test: scan-sim-test four-state-test four-state-netlist-test
+
+# ================================================================
+# Spare cells
+# ================================================================
+# The table of the spare cells for metal-only changes, from the routed
+# DEF, the placement's spare cell report and the chains traced through
+# the routed netlist. SPARE_COPY names the committed copy that the
+# integration notes include, which must equal the table.
+DFT_SPARE        ?= $(DFT_BUILD)/spare
+DFT_DEF          ?= $(DFT_FLOW)/results/ihp-sg13g2/srm_chip/base/6_final.def
+DFT_SPARE_PLACED ?= $(DFT_FLOW)/reports/ihp-sg13g2/srm_chip/base/spare_cells.rpt
+SPARE_TABLE      ?= $(DFT_SPARE)/srm_chip_spare_cells.rst
+SPARE_COPY       ?=
+SPARE_RELEASE    ?= 2.0
+
+SPARE_CHECK = python3 $(DFT_DIR)/spare_table.py --release $(SPARE_RELEASE)
+
+.PHONY: spare-cells spare-cells-doc spare-cells-test
+
+# A release with spare cells hands their table off with its views
+handoff: $(if $(SPARE_COPY),spare-cells)
+
+$(DFT_SPARE)/scan_trace.rpt: $(DFT_CELLS) $(DFT_NETLIST) $(DFT_DIR)/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh $(DFT_DIR)/scan_chains.tcl -netlist $(DFT_NETLIST) -models "$(DFT_GATE_MODELS)" \
+	  -report $@.new -bench $(DFT_SPARE)/scan_chains.svh > $(DFT_SPARE)/trace.log 2>&1 \
+	  || { cat $(DFT_SPARE)/trace.log; echo "spare-cells: the chains of $(DFT_NETLIST) are not whole"; exit 1; }
+	mv $@.new $@
+
+spare-cells: $(DFT_SPARE)/scan_trace.rpt
+	@test -n "$(SPARE_COPY)" || { echo "spare-cells: FAIL, no committed copy (SPARE_COPY)"; exit 1; }
+	$(SPARE_CHECK) --def $(DFT_DEF) --placed $(DFT_SPARE_PLACED) --chains $< \
+	  --output $(SPARE_TABLE) --copy $(SPARE_COPY)
+	@if [ -n "$(HANDOFF_DIR)" ]; then mkdir -p $(HANDOFF_DIR) && cp $(SPARE_TABLE) $(HANDOFF_DIR)/; fi
+
+spare-cells-doc: $(DFT_SPARE)/scan_trace.rpt
+	$(SPARE_CHECK) --def $(DFT_DEF) --placed $(DFT_SPARE_PLACED) --chains $< --output $(SPARE_TABLE)
+	cp $(SPARE_TABLE) $(SPARE_COPY)
+
+# A chain trace without one spare flop, and a DEF without one spare
+# cell, must each fail
+spare-cells-test: $(DFT_SPARE)/scan_trace.rpt
+	@mkdir -p $(DFT_BAD)/spare
+	flop=$$(grep -m 1 -E '^  spare_\w+_flop$$' $<); test -n "$$flop"; \
+	grep -v -x -F "$$flop" $< > $(DFT_BAD)/spare/scan_trace.rpt; \
+	if $(SPARE_CHECK) --def $(DFT_DEF) --placed $(DFT_SPARE_PLACED) --chains $(DFT_BAD)/spare/scan_trace.rpt \
+	     --output $(DFT_BAD)/spare/chain.rst > $(DFT_BAD)/spare/chain.log; then \
+	  echo "spare-cells-test: FAIL, a spare flop on no chain passed"; exit 1; \
+	fi; \
+	grep "^FAIL $$(echo $$flop) is on no scan chain" $(DFT_BAD)/spare/chain.log
+	cell=$$(grep -m 1 -o -E '^ *- spare_\w+_xor ' $(DFT_DEF)); test -n "$$cell"; \
+	awk -v cell="$$cell" 'index($$0, cell) == 1 { skip = 1 } !skip { print } skip && /;[[:space:]]*$$/ { skip = 0 }' \
+	  $(DFT_DEF) > $(DFT_BAD)/spare/without_xor.def; \
+	if $(SPARE_CHECK) --def $(DFT_BAD)/spare/without_xor.def --placed $(DFT_SPARE_PLACED) --chains $< \
+	     --output $(DFT_BAD)/spare/def.rst > $(DFT_BAD)/spare/def.log; then \
+	  echo "spare-cells-test: FAIL, a DEF without a spare cell passed"; exit 1; \
+	fi; \
+	grep "was placed and is not on the die" $(DFT_BAD)/spare/def.log
+	@echo "spare-cells-test: PASS, the table fails a spare flop on no chain and a missing spare cell"
