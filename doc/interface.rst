@@ -498,12 +498,28 @@ A pause that begins before that many words of the frame are taken restarts
 the slot in that frame. No other frame carries bytes from the wrong place
 under a valid pointer.
 
-The lead of each slot, in slot order, is listed below by the number of
-slots in the frame, for ``F`` of 6,250 words. It was measured in simulation
-by pauses of 100 words begun at every word from 24 before the end of a
-frame to 16 after its start, noting for each slot whether its overheads
-were decided before the pause ended. The pause cases at two and twelve
-slots restart each slot in the frame that the table gives.
+The lead follows from the words that stand between the mapper and the
+pins. The mapper reads the store of slot ``k`` once it has formed content
+word ``2k + 3``, and at that point the frame words from the one that the
+modem takes next up to frame word ``w(2k + 1)``, the word that carries
+content word ``2k + 1``, fill the 18 words that the transmit FIFO and its
+registers hold. The lead of slot ``k`` in a frame of ``F`` words and ``C``
+content words is thus
+
+    lead(k) = 18 - w(2k + 1)
+
+where ``w(c) = c`` for the header words (``c < 4``) and, by the spread rule
+of section 6.1,
+
+    w(c) = 3 + ceil((c - 3)(F - 4) / (C - 4))
+
+for the others. The lead falls as ``F`` grows, because the idle words push
+the content further into the frame. For each slot count it is therefore
+smallest at ``F`` of 6,250 words and largest at ``F = C``, the shortest
+frame that carries the slots. At ``F = C`` every word carries content, so
+the lead of slot ``k`` is ``17 - 2k`` for every slot count, from 17 for
+slot 0 to -5 for slot 11 of twelve. The lead at ``F`` of 6,250 words is
+listed below by the number of slots in the frame.
 
 .. table:: Mapper's lead in words, F = 6,250
 
@@ -518,11 +534,36 @@ slots restart each slot in the frame that the table gives.
    6      17, 15, 9, 4, -2, -7
    7      17, 15, 10, 5, 1, -4, -9
    8      17, 15, 10, 6, 2, -2, -6, -10
-   9      17, 15, 11, 7, 4, -1, -4, -7, -11
+   9      17, 15, 11, 7, 4, 0, -4, -7, -11
    10     17, 15, 11, 8, 5, 2, -2, -5, -8, -11
-   11     17, 15, 12, 9, 6, 3, -1, -3, -6, -9, -12
+   11     17, 15, 12, 9, 6, 3, 0, -3, -6, -9, -12
    12     17, 15, 12, 9, 6, 4, 1, -2, -4, -7, -10, -13
    =====  =========================================================
+
+The rule was checked in simulation at the frame lengths below, each with
+every slot count that it carries, 66 cases in all. Each case ran pauses of
+100 words begun at every word from 24 before the end of a frame to 16 after
+the start of the next, and noted for each slot whether its overheads were
+decided before the pause ended. Every measured lead equals the rule, and
+the reference model's self-tests compare the two.
+
+.. table:: Frame lengths of the lead measurement
+
+   ===================  ===========  =====================================
+   F (words)            Slots        Reason
+   ===================  ===========  =====================================
+   6,250 and 6,000      1 to 12      Testbench profiles
+   5,000                1 to 12      Testbench profile
+   4,321                1 to 11      Testbench profile
+   3,000                1 to 7       Testbench profile
+   C (389 to 4,618)     1 to 12      Shortest frame for each slot count
+   ===================  ===========  =====================================
+
+Without a pause the mapper can trail the lead by up to 7 words in a long
+frame, where the modem takes a word on most edges. It fills the transmit
+FIFO within the first words of a pause, so the lead sets the restart frame
+of every pause long enough to slip. The pause cases at two and twelve slots
+restart each slot in the frame that the table gives.
 
 A slot that restarts for another reason is not overrun by the refill that
 follows, because its store is then written while nothing reads it. Such

@@ -264,8 +264,11 @@ def tx_pause_case():
 # Release 2.0 adds the 10,460-word pause on the two-slot frame and one that
 # begins inside the leads of the first three slots of a twelve-slot frame.
 # Slots are added, never dropped, between cases, so that no container has
-# to leave the carried set during the run.
-TX_PAUSES_12 = [(words, start, 2) for words, start in TX_PAUSES] + [(10460, 300, 2), (10000, 6239, 12)]
+# to leave the carried set during the run. The last pause is 10,363 words
+# long, because that phase of the radio frame against the add bus brings
+# container 8 back with pointer 1. The short pause after it then leads to
+# pointer 0 with a negative justification two frames later.
+TX_PAUSES_12 = [(words, start, 2) for words, start in TX_PAUSES] + [(10460, 300, 2), (10363, 6239, 12)]
 
 
 def tx_pause_case_12():

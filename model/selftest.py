@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
 import gen_cases
+import measure_lead
 import srm_model as m
 
 results = []
@@ -75,6 +76,8 @@ def test_overhead():
     check("prediction with J1", m.predict_pointer(100, 765) == 100)
     check("prediction without J1", m.predict_pointer(765, 765) == 0)
     check("prediction after positive", m.predict_pointer(100, 764) == 101)
+    check("prediction after negative", m.predict_pointer(100, 766) == 99)
+    check("prediction after two J1 bytes", m.predict_pointer(0, 766) == 764)
 
 
 def test_carried_set():
@@ -217,6 +220,38 @@ def test_pauses():
 
 
 # ================================================================
+# Mapper's lead
+# ================================================================
+
+def read_leads(path):
+    measured = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = [int(field) for field in line.split()]
+        measured.setdefault(fields[0], {})[fields[1]] = tuple(fields[2:])
+    return measured
+
+
+def test_leads(directory):
+    measured = read_leads(os.path.join(directory, "mapper_leads.txt"))
+    sweeps = measure_lead.sweeps()
+    check("lead measured at every frame length", sorted(measured) == sorted(length for length, _ in sweeps))
+    for frame_length, counts in sweeps:
+        table = measured.get(frame_length, {})
+        wrong = [slots for slots in counts if m.slot_leads(slots, frame_length) != table.get(slots)]
+        if wrong:
+            print("     F = %d: model and measurement differ at %s slots" % (frame_length, wrong))
+        check("lead at F = %d as measured" % frame_length, not wrong)
+    check("lead of a two-slot frame's second slot", m.slot_leads(2)[1] == m.LEAD_WORDS)
+    check("no lead where the slots do not fit", m.slot_leads(8, 3000) == ())
+    check("pause late in a frame at F = C restarts seven slots a frame later",
+          m.transmit_pause_restarts(4618 - 4, 10000, 12, 4618)[1] == [2] * 7 + [1] * 5)
+    check("pause early in a frame at F = C restarts two slots in that frame",
+          m.transmit_pause_restarts(2, 10000, 12, 4618)[1] == [1] * 10 + [0] * 2)
+
+
+# ================================================================
 # Event counters
 # ================================================================
 
@@ -329,6 +364,7 @@ def main():
     test_justifier()
     test_pauses()
     test_counters()
+    test_leads(args.cases)
     test_cases(args.cases)
     failed = sum(1 for _, ok in results if not ok)
     print("%d passed, %d failed" % (len(results) - failed, failed))

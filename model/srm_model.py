@@ -299,10 +299,13 @@ def data_byte_count(justification):
 
 
 def predict_pointer(pointer, data_bytes):
-    """The pointer that the next frame should carry."""
-    if pointer < data_bytes:
+    """The pointer that the next frame should carry, after a frame with no
+    J1, one J1, or two (pointer 0 with 766 data bytes)."""
+    if pointer >= data_bytes:
+        return pointer - data_bytes
+    if pointer + VC3_BYTES >= data_bytes:
         return pointer + VC3_BYTES - data_bytes
-    return pointer - data_bytes
+    return pointer + 2 * VC3_BYTES - data_bytes
 
 
 def build_frame(frame_length, profile, slot_map, next_profile, next_slot_map, slots):
@@ -458,24 +461,24 @@ FRAME_US = 125.0
 FRAME_WORDS = 6250
 LEAD_WORDS = 15  # second slot of a two-slot frame
 
-# Lead of each slot overhead, in slot order, by slots in the frame (F of
-# 6,250 words): words of the previous frame left to take when the mapper
-# reads the slot's store. A negative lead is a number of words of the
-# slot's own frame that the modem has taken by then.
-SLOT_LEADS = {
-    1: (17,),
-    2: (17, 15),
-    3: (17, 15, 4),
-    4: (17, 15, 6, -2),
-    5: (17, 15, 8, 2, -5),
-    6: (17, 15, 9, 4, -2, -7),
-    7: (17, 15, 10, 5, 1, -4, -9),
-    8: (17, 15, 10, 6, 2, -2, -6, -10),
-    9: (17, 15, 11, 7, 4, -1, -4, -7, -11),
-    10: (17, 15, 11, 8, 5, 2, -2, -5, -8, -11),
-    11: (17, 15, 12, 9, 6, 3, -1, -3, -6, -9, -12),
-    12: (17, 15, 12, 9, 6, 4, 1, -2, -4, -7, -10, -13),
-}
+# Frame words that the transmit FIFO and its registers hold between the
+# mapper and the modem while the mapper runs ahead
+PIPELINE_WORDS = 18
+
+
+def slot_leads(slots, frame_length=FRAME_WORDS):
+    """Lead of each slot overhead, in slot order: words of the previous
+    frame left to take when the mapper reads the slot's store, or the
+    negative of the words of the slot's own frame taken by then.
+
+    The mapper reads the store of slot k once it has formed content word
+    2k + 3, and the frame words up to the one that carries content word
+    2k + 1 then fill the pipeline to the modem."""
+    content = content_words(slots)
+    if content > frame_length:
+        return ()
+    positions = content_positions(content, frame_length)
+    return tuple(PIPELINE_WORDS - positions[2 * k + 1] for k in range(slots))
 
 
 class StoreRing:
@@ -558,7 +561,7 @@ def transmit_pause_restarts(start, words, slots, frame_length=FRAME_WORDS, fill=
     if frame is None:
         return slips, [None] * slots
     restarts = []
-    for lead in SLOT_LEADS[slots]:
+    for lead in slot_leads(slots, frame_length):
         if frame_length - start <= lead:
             restarts.append(2)
         elif start < -lead:
