@@ -49,3 +49,25 @@ R20_OWN_VARS = $(R20_VARS) \
 
 r20-%: r20-src
 	$(MAKE) --no-print-directory $(R20_OWN_VARS) $*
+
+# ================================================================
+# Listed misses
+# ================================================================
+# Bench cases that release 2.0's frozen RTL fails, kept outside the
+# sign-off runs until a change mends them. Each must still fail: one that
+# passes is reported, so that the list stays true.
+R20_MISSES := pointer:+two_j1_take=1 regress:+dp_lead_bytes=20
+
+.PHONY: r20-misses
+
+r20-misses: r20-src
+	@status=0; \
+	for miss in $(R20_MISSES); do \
+	  run=$${miss%%:*}; args=$$(echo $${miss#*:} | tr ',' ' '); \
+	  if $(MAKE) --no-print-directory $(R20_OWN_VARS) sim-one TEST=$$run ARGS="$$args" > /dev/null 2>&1; then \
+	    echo "r20-misses: $$run $$args now passes; take it off the list"; status=1; \
+	  else \
+	    echo "r20-misses: $$run $$args fails as listed: $$(grep -m 1 '^ERROR' $(R20_BUILD)/tb/$$run.log)"; \
+	  fi; \
+	done; \
+	exit $$status
