@@ -45,8 +45,9 @@ help:
 # Continuous integration
 # ================================================================
 
-# Lock, design and bench of releases 1.0 and 1.1. Their RTL and bench
-# are frozen, so their coverage and mutants run in make signoff only.
+# Lock, design and bench of each release. The RTL and bench of every
+# release are frozen, so their coverage and mutants run in make signoff
+# only.
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
 	  -j $(CI_JOBS) --out build/signoff/ci-function
@@ -55,9 +56,8 @@ ci-eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
 	  -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
-# Lock, design, bench, coverage and mutants of release 2.0
 ci-r20-function: r20-src
-	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench \
 	  -j $(CI_JOBS) --out build/signoff/ci-r20-function
 
 # Release 2.0's flow through placement, its checks, the proof of the
