@@ -18,7 +18,8 @@ belong to release 1.1, and the runs that cover them are those of its
 bench (the patch in eco/), unless a row says otherwise. Findings R24 to
 R31 came from a review of release 1.1's records and of the plan for the
 twelve-container release 2.0, and their runs are those of release 2.0's
-bench (the patch in release_2_0/).
+bench (the patch in release_2_0/). Findings R32 to R37 came from a review
+of release 2.0's first pass, and are covered on release 2.0 too.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -214,6 +215,37 @@ bench (the patch in release_2_0/).
      - A change to the shared RTL made for twelve containers could rename release 1.0's cells and fail release 1.1's frozen check.
      - Release 2.0's changes stand in a patch of their own on release 1.1's copy. Shared layout scripts take new behaviour only from release 2.0's settings. ``make signoff`` signs off all three releases.
      - ``make signoff`` on a clean checkout, all three releases
+   * - R32
+     - Medium
+     - Release 2.0's outline is computed again from every synthesis after its RTL freeze, so a change in synthesis moves the die and core under a frozen floorplan, pad table and spare-cell map, which a later metal-only change needs to stay put.
+     - Release 2.0's layout settings fix the die at 2,399 um and with it the core. The outline script still reports the 52% rule's die for each netlist, and stops the build when the frozen core is the smaller (plan, section 12.2).
+     - outline-test, in CI and among release 2.0's own tests in ``make signoff``: the frozen netlist with one 512x32 SRAM more stops the outline script (a 2,444 um die by the rule)
+   * - R33
+     - Medium
+     - The receive slip gathering was tested only in its ordinary case, so a wrong pending limit, a lost-count flag that never sets and a soft reset that clears the pending counts passed the bench.
+     - The regress run puts MDM_RESET, TEL_RESET and DP_RESET between receive slips and their read, at twelve containers with pending counts in use, and compares every count exactly. The limit of 15 is out of reach: one container gains at most one slip every 12 core cycles, since the pointer generator's byte places cycle through the twelve, while the counter's scan returns to it within 48 cycles even with the queue never empty and a register read at every visit, so at most 5 slips gather. The model's counter gives a worst pending count of 2 for a 200 us pause at twelve and 5 with the queue loaded beyond its specified load.
+     - regress: two more receive pauses after the R27 case, the first cut by MDM_RESET (506 slips, 38 to 45 a container), the second by TEL_RESET and then DP_RESET (3,751 slips, 309 to 317 a container), each DROP_COUNT ``16n + 11`` exact and IRQ_STATUS bit 6 clear. Six mutants, pending counts or the whole drop counter cleared by each soft reset, each fail the case. The limit at 14 and bit 6 never set by a pending count survive, and are listed with the weaknesses below
+   * - R34
+     - Medium
+     - Dropping containers at twelve with no hit to the kept ones was shown by a directed case outside the bench, and the committed pause cases only add slots, so the chip's headline function at twelve was not in the regression that sign-off and the mutants run.
+     - The directed profile-lowering case became a case of the workload run, after its steady window, so that it shares the run's lock-in and leaves the power and payload window unchanged.
+     - workload: ``mdm_profile`` steps 12, 9, 12, 6, 12, 2, 9, 2, 12 at consecutive first-word edges (12 to 9, 6 and 2 slots, and 9 to 2), with ties in priority at the cuts. Every header from one frame before the change to nine after it is compared with section 6.3. Kept containers must stay locked with no byte lost or repeated, no new data code and no restart. DROP_COUNT ``16n + 5`` must equal each container's drops exactly, ``16n + 4`` and ``16n + 6`` its restores, and the slip counters 0. Five mutants of the carried-set tie-break, the profile timing, the restart on a map change and the drop and pointer-1023 counts each fail the case, and the last of them passed every other run
+   * - R35
+     - Low
+     - The bench's pointer prediction lacked the ``P + 1530 - D`` case of interface specification section 6.4 (a frame holding two J1 bytes), and no committed run reached it, so a wrong new data code in that frame passed.
+     - The bench predicts all three cases, the radio checker expects J1 at the first and the last data byte of such a frame, and the model's prediction has the case too. The transmit pause run and the pointer run each reach the frame.
+     - txpause: the last case's pause of 10,363 words brings container 8 back at pointer 1, a 250-word pause lifts the stores to about 287 bytes, and radio frame 35 carries pointer 0 with 766 data bytes (6,682.4 us) and frame 36 pointer 764 with the normal code; the run fails if the frame is not reached. pointer: the far end's second slot after its restart is such a frame, and container 2's pointer mismatch count must stay 0. Three mutants of the mapper's and the demapper's two-J1 handling each fail. The case found an RTL fault on the receive side, listed as a miss (plan, section 12.6)
+   * - R36
+     - Low
+     - The mapper's lead was measured for every slot count at the top profile's frame length only, so the restart frame of a pause at a lower profile rested on an estimate.
+     - Interface specification section 7.3 gives the lead as a rule over the frame length and the slot count, 18 words less the frame word that carries content word ``2k + 1``, bounded by the top profile's frame and the shortest frame for each slot count, and the model computes it from the rule. The measurement corrected two cells of the F = 6,250 table (slot 5 of nine and slot 6 of eleven lead by 0 words, not -1).
+     - The rule against 100-word pauses at every word from 24 before a frame's end to 16 after its start, at 66 frame lengths and slot counts (the bench's profiles and F = C for 1 to 12 slots), 2,706 pauses, every lead equal to the rule; tests/cases/mapper_leads.txt holds the measurement and 22 model self-tests compare it with the rule, seen to fail on a lead one word off
+
+   * - R37
+     - Low
+     - The twelve-container bench stayed over the command's 40 s after three attempts, but each figure was taken with other runs beside it, so the size of the miss was not known.
+     - The new cases of R33 to R35 joined existing runs and share their lock-ins, adding 2.9 ms of simulated time, and the bench was measured by the sign-off command's count with no other run on the machine. Not met: 134.3 s, against 40 s.
+     - run 28, ``signoff run signoff/srm_chip12.toml --only bench`` alone on the machine: five runs of 3, 7, 4, 7 and 8 ms simulated took 11.9, 32.5, 20.3, 32.4 and 37.2 s at 205 to 215 us of simulated time a second
 
 The bench itself was reworked for speed in commit 3dc923d, and the rework
 brought the following gaps to light. All but the last are closed.
@@ -299,11 +331,14 @@ check and not closed:
 
 Release 2.0's bench leaves these weaknesses, found while writing it:
 
-* The bench takes about 50 s by the sign-off command's count, over its
-  40 s (R28). Its five runs simulate 25.5 ms at about 500 us a second, and
-  about 95% of the time is the chip's own logic, mostly its gated clocks.
-  Folding the runs saved 1.1 ms and moving counter reads 0.26 ms. Nothing
-  further was found that keeps every check.
+* The bench takes 134.3 s by the sign-off command's count with no other
+  run on the machine (run 28), over its 40 s (R28, R37). Its five runs
+  simulate 28.4 ms at 205 to 215 us a second on the machine of run 28,
+  and about 95% of the time is the chip's own logic, mostly its gated
+  clocks. Before those cases the bench counted 50 to 56 s on the machine
+  of runs 23 to 26, which ran the simulator at about 500 us a second. Folding the runs
+  saved 1.1 ms and moving counter reads 0.26 ms. The cases of R33 to R35
+  added 2.9 ms. Nothing further was found that keeps every check.
 * Changing from twelve slots to two within one transmit pause run gave
   radio checker errors in containers 2 to 11 and a slot-map error 385 us
   after the profile change. The cause is the bench: the next pause case
@@ -312,18 +347,63 @@ Release 2.0's bench leaves these weaknesses, found while writing it:
   directed case showed the mapper changing the map in the frame that
   section 6.3 gives, for 12 to 9, 6 and 2 slots and 9 to 2, on releases
   1.1 and 2.0, with no hit to the kept containers and one drop counted
-  for each dropped one. That case was run outside the bench. Release
-  2.0's transmit pause run now waits for the new map and counts the
-  guard in frames; a mapper that takes the new map a frame late fails
-  the guard. The committed cases still only add slots.
-* Nothing tests the counters' pending counts at their limit of 15 or
-  across a soft reset, and the 32-entry queue's margin rests on an
-  analysis of the event bursts and on the model (24 entries at most).
-* The bench's pointer prediction leaves out the case of interface
-  specification section 6.4 where the pointer wraps past 764 after a
-  negative justification at pointer 0. No committed run reaches it.
-* The R27 case uses one pause length and start phase and must stay last
-  in its run. The loop-back pause still counts container 4 only.
+  for each dropped one. Release 2.0's transmit pause run now waits for
+  the new map and counts the guard in frames; a mapper that takes the
+  new map a frame late fails the guard. The directed case is now part of
+  the workload run (R34). Its later lowerings check less than its first:
+  in 12 to 6 and 12 to 2 the twelve-slot frame before the change carries
+  containers restored one frame earlier, and in 9 to 2 the dropped
+  containers are already sending AIS-P, so the switch from live traffic
+  to AIS-P is seen only once for each container. Every change falls on
+  the first-word edge itself; the cases one cycle either side stay with
+  the radio run.
+* No input within the specification drives a pending count to its limit
+  of 15 (R33), so a wrong limit (full at 14, 16 or 31) and a pending
+  count that never sets IRQ_STATUS bit 6 pass the bench. The limit
+  mutants at 14 and at bit 6 were run and survive; 16 and 31 were not
+  run. The 32-entry queue's margin rests on an analysis of the event
+  bursts and on the model (24 entries at most).
+* DP_RESET can lose one receive store slip while its 0x00 byte is still
+  sent. The pointer generator's event register is reset by DP_RESET,
+  while its skid buffer and the drop FIFO are not, so a DP_RESET that
+  begins at the edge on which a slip byte is pushed sends the byte and
+  drops its count. That breaks the count of one for each byte of section
+  7.3. The regress run with ``+dp_lead_bytes=20`` aims DP_RESET 4 bytes
+  earlier and shows it on the frozen RTL (container 11 reads 316, 317
+  expected, at 4,139.9 us). It stays outside the sign-off runs as a
+  listed miss, and ``make r20-misses`` runs it (plan, section 12.6). The
+  sign-off run's DP_RESET is aimed past that edge, a few pushes after the
+  last data byte of row 0; about 8 core cycles later the pending counts
+  have drained, and the case would no longer catch a DP_RESET that clears
+  them. The mend is to reset that register with the core reset, as its
+  skid buffer is.
+* A 0x00 byte that matches the VC-3 history is taken as data by the
+  soft-reset cases' slip count, so a store that empties where the
+  history holds 0x00 would make the expected count one low, about once in
+  256 for each container. The committed seed passes.
+* The frame of interface specification section 6.4 that holds two J1
+  bytes (pointer 0 with 766 data bytes) is reached in the transmit
+  direction only through the phase that the last pause of the txpause
+  run sets. Its length of 10,363 words brings container 8 back at
+  pointer 1, and a 250-word pause then gives the negative justifications.
+  A phase 0.1 to 0.4 us later brings the slot back at pointer 764, and
+  the run then fails, since the case needs a slot at pointer 8 or less.
+  The pointer run reaches the same frame in the receive direction, in the
+  far end's second slot after its restart with J1 first.
+* When the demapper takes a pointer after three agreeing frames and the
+  third has pointer 0 with two J1 bytes, the drop bus sends an AIS-P
+  frame before the new pointer, although the store held 256 bytes and a
+  J1 46 us before the pointer row. The store restart passes three
+  registers of the pointer generator and so reaches the receive store
+  after the J1 in OH3 is written, and the store then counts its refill
+  from the second J1. A copy of the RTL whose demapper writes the store
+  three core cycles later passes the case. The pointer run
+  with ``+two_j1_take=1`` shows it at 1,792.4 us, and the case stays
+  outside the sign-off runs because the frozen RTL fails it. A new data
+  code with a justification would do the same, but section 6.6 gives
+  none in the first frame after a restart.
+* The R27 case uses one pause length and start phase. The loop-back
+  pause still counts container 4 only.
 * The radio cases run only at 20 ppm since the store cases joined them.
 * With a fault planted in the MDM_RESET case, the later receive pause of
   the regress run reported a container stopped in mid-frame. It never

@@ -395,6 +395,16 @@ a square die of 2,399 um, against release 1.0's 2,364 um. The pads keep
 their sides and order and spread along each side. The event counters of
 section 12.4 add 2,275 cells, 339 of them registers.
 
+From the RTL freeze of section 12.6 the outline is frozen too, because the
+floorplan, the pad table and the spare cells of section 12.5 stand on it
+and later metal-only changes need the base layout to stay put. Release
+2.0's layout settings fix the die at 2,399 um, which gives the core
+(360.00, 362.88) to (2,039.04, 2,041.20) um. The outline script still
+reports what the 52% rule gives for each netlist, and stops the build when
+the frozen core is smaller than the rule's. The frozen netlist starts at
+52.0%, 306 um2 of cells under the rule's limit, so any growth of the
+logic needs a new outline, and with it a new floorplan and pad table.
+
 12.3 Floorplan, grid and clock
 ------------------------------
 
@@ -454,3 +464,30 @@ now carry, and denser fill on the larger die. The frozen outline is a
 square die of 2,399 um with a core of 1,678.5 um, set by the 52% rule, and
 the utilization target at twelve is the placement density of 62% (60.3%
 routed). After the freeze an RTL change follows section 10.
+
+Two findings came after the freeze. The first came from the bench case
+for a frame that holds two J1 bytes (review finding R35). When the demapper takes a new
+pointer after three agreeing frames and the third of them has pointer 0
+with two J1 bytes, the drop bus sends one AIS-P frame of that container
+before the new pointer. The store restart passes three registers of the
+pointer generator and reaches the receive store after the J1 in OH3 is
+written, so the store counts its refill from the second J1. The case
+needs the far end's new data code to be lost to bit errors, and it costs
+one frame of one container. It is not mended in release 2.0. An RTL mend
+would need a new synthesis under the frozen outline, which has 306 um2 of
+cells to spare (section 12.2), and with it new layout and sign-off runs.
+The mend is held for the first metal-only change on release 2.0's spare
+cells: the demapper's restart for a taken pointer goes straight to the
+receive store, or the store's writes wait for the pointer generator's
+restart. Neither has been tried on the layout.
+
+The second came from the soft-reset cases of finding R33. The pointer
+generator's event register is reset by DP_RESET while its skid buffer and
+the drop FIFO are not, so a DP_RESET that begins on the edge that pushes a
+receive slip byte sends the byte and loses its count. It costs one count
+at a DP_RESET, which software writes before MBIST and at reconfiguration.
+Its mend, resetting that register with the core reset, is held for the
+same metal-only change.
+
+Each failing case stays in the bench, outside the sign-off runs, and
+``make r20-misses`` runs them and fails if one of them passes.
