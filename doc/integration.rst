@@ -236,9 +236,10 @@ out of the core grid. The grid reports take the core rails, VDD and VSS at
 
 The figures come from the project's own power, IR, current density and
 trunk scripts on each release's routed layout, with the workload's
-activity over its steady window. The sign-off command's own power check,
-with its own pad model, gave 93.7 mW for release 1.1 and 102.3 mW for
-release 2.0 with the pads. The current-density limit of 50% would be
+activity over its steady window, as run on commit 6dcc5b8 for both
+releases. The sign-off command's own power check,
+with its own pad model, gave 93.7 mW for release 1.1 (run 20) and
+102.3 mW for release 2.0 (run 27) with the pads. The current-density limit of 50% would be
 reached at 2.60 times the analysed load for release 1.1 and at 2.72 times
 for release 2.0. Release 1.1's figures are those of release 1.0's layout
 with the ECO, which left the grid and the pads unchanged.
