@@ -245,7 +245,7 @@ of release 2.0's first pass, and are covered on release 2.0 too.
      - Low
      - The twelve-container bench stayed over the command's 40 s after three attempts, but each figure was taken with other runs beside it, so the size of the miss was not known.
      - The new cases of R33 to R35 joined existing runs and share their lock-ins, adding 2.9 ms of simulated time, and the bench was measured by the sign-off command's count with no other run on the machine. Not met: 134.3 s, against 40 s.
-     - run 28, ``signoff run signoff/srm_chip12.toml --only bench`` alone on the machine: five runs of 3, 7, 4, 7 and 8 ms simulated took 11.9, 32.5, 20.3, 32.4 and 37.2 s at 205 to 215 us of simulated time a second
+     - run 28, ``signoff run signoff/srm_chip12.toml --only bench`` alone on the machine: the five runs took 37.2 s (workload, 7.9 ms simulated), 11.9 s (pointer, 2.6 ms), 32.5 s (radio, 6.9 ms), 20.3 s (regress, 4.1 ms) and 32.4 s (txpause, 6.8 ms), at 205 to 215 us of simulated time a second
 
 The bench itself was reworked for speed in commit 3dc923d, and the rework
 brought the following gaps to light. All but the last are closed.

@@ -44,6 +44,10 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    24   a1eccb6     Mutants, 12          --           --         --           --          --        --         release_2_0
    25   c74e4d4     DRC, 12              --           --         --           --          0 (S)     --         release_2_0
    26   2d38d79     make signoff, all    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0
+   27   cc712fa     Sign-off, record     +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0_closure
+   28   c684148     Bench, 12            --           --         --           --          --        --         release_2_0_closure
+   29   2d54c71     signoff --release    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0_closure
+   30   56c07e5     make signoff, all    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0_closure
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -73,4 +77,9 @@ checks, repeated to show the equivalent mutant's proof decided each time.
 Run 25 is the command's DRC check alone on run 22's layout with release
 2.0's new fill. Run 26 built and signed off all three releases from a
 clean checkout; its row gives release 2.0's figures, and releases 1.0 and
-1.1 gave those of runs 12 and 20.
+1.1 gave those of runs 12 and 20. Runs 27 to 30 closed release 2.0: run 27
+built its layout again from scratch under the frozen outline and recorded
+its figures with ``--record``, run 28 is the bench alone on a quiet
+machine, run 29 is ``signoff run --release`` on release 2.0's layout and
+bench as committed, and run 30 built and signed off all three releases
+from a clean checkout of the release commit.

@@ -8,60 +8,60 @@ boundary the modem's 3-bit profile sets how many containers the radio
 carries, and the lowest-priority ones are dropped without a hit to the
 rest. The receive direction demaps the radio frames and rebuilds an STM-4
 drop bus with new AU-3 pointers. The chip is one flat level, `srm_chip`,
-in IHP SG13G2 at a 120 MHz core clock, with 84 pads and ten SRAMs. It is
-built with `CONTAINERS = 9` (runs/containers.rst gives the reason).
+in IHP SG13G2 at a 120 MHz core clock, with 84 pads and ten SRAMs. Release 2.0
+carries all twelve containers; releases 1.0 and 1.1 are built with
+`CONTAINERS = 9` (runs/containers.rst gives the reason).
 
-![Routed srm_chip: pad ring, SRAM rows north and south, routed core between them](doc/images/srm_chip_routed.png)
+![Routed srm_chip, release 2.0: twelve containers on a 2,399 um die, pad ring, SRAM rows north and south](doc/images/srm_chip_2_0_routed.png)
 
 ## Status
 
-**Release 1.1, commit e95dd88, is the signed-off chip.** It is release
-1.0 with one functional change, made as an ECO on 1.0's routed layout: a
-modem pause of any length now recovers every container, with each loss
-counted (section Release 1.1 below). Release 1.0, commit 5e6bedf, stays
-signed off and is still built by `make final` from the same RTL, bench
-and scripts. Releases are named here by their commits, since a fresh clone
-carries no tags. On a clean checkout of commit 2d38d79, `make signoff`
-(run 26) built and signed off all three releases side by side in 84
-minutes: SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31
-checks, frozen included), with every own check and its test on a bad
-input passing, and SIGNOFF OPEN for release 2.0, which made the command
-exit with status 2 as it must while a release is not signed off.
+**Release 2.0, commit 56c07e5, is the signed-off twelve-container chip.**
+It is release 1.1's function built with `CONTAINERS = 12`, with event
+counters that lose no count at twelve, laid out afresh on a 2,399 um die
+whose outline is frozen, and with 63 groups of spare cells for later
+metal-only changes (section Release 2.0 below). On a clean checkout of
+commit 56c07e5, `make signoff` (run 30) built and signed off all three
+releases: SIGNOFF PASS for release 1.0 (30 checks), release 1.1 (31
+checks, frozen included) and release 2.0 (30 checks), with every own
+check and its test on a bad input passing. Its first pass took 181
+minutes, and the kernel killed release 1.1's sign-off run when the
+machine ran out of memory. `make signoff-1.1` then ran again in the same
+checkout (137 minutes), and the summary of all three, written again by
+`make signoff-summary`, ended with exit status 0 (runs/release_2_0_closure.rst).
+`signoff run signoff/srm_chip12.toml --release` gave SIGNOFF PASS as
+well (run 29).
 
-**Release 2.0, the twelve-container chip, is in its first pass and not
-signed off.** It is release 1.1's function built with `CONTAINERS = 12`,
-with event counters that lose no count at twelve, laid out afresh on a
-2,399 um die (section Release 2.0 below). Its RTL is frozen from commit
-be97d52. Its first full pass (run 23) gave SIGNOFF FAIL with 27
-checks passed and three failed: mutants (25 of 30 against 26), DRC (three
-fill density rules just under their minimum) and record (no recorded
-figures yet). A better bench test then raised the mutant catch to 27 of
-30 (run 24), and denser fill for release 2.0 alone cleared the DRC (run
-25). In run 26 release 2.0 gave SIGNOFF OPEN, 29 checks passed, with only
-record open, in signoff/pending until release 2.0's closure, and every
-own check and test passed.
+Release 1.1, commit e95dd88, and release 1.0, commit 5e6bedf, stay signed
+off and are built by the same checkout: 1.0 by `make final` from its own
+RTL, bench and scripts, and 1.1 as an ECO on 1.0's routed layout.
+Releases are named here by their commits, since a fresh clone carries no
+tags. Commits after 56c07e5 change only documents and run records.
 
-The figures in this README come from run 20 (commit e95dd88) for release
-1.1, from run 12 (commit 5e6bedf) for release 1.0 and from run 26
-(commit 2d38d79) for release 2.0, unless a row names another run. Run 26
-gave the figures of runs 12 and 20 for releases 1.0 and 1.1, and run 23's
-layout figures for release 2.0.
+The figures in this README come from run 12 (commit 5e6bedf) for release
+1.0, from run 20 (commit e95dd88) for release 1.1, and for release 2.0
+from run 27 (the sign-off record of its closure layout, commit cc712fa)
+for the layout and from run 30 (commit 56c07e5) for the bench, unless a row
+names another run. Run 30 gave the figures of runs 12, 20 and 27 again
+for the layouts, which are built unchanged.
 
 The RTL of release 1.0 is frozen from commit 11a846f (the plan, section
-10). Releases 1.1 and 2.0 change it only through their patches in
-eco/ and release_2_0/.
+10), and release 2.0's from commit be97d52 (the plan, section 12.6).
+Releases 1.1 and 2.0 change it only through their patches in eco/ and
+release_2_0/.
 
 The targets of the specification are listed below against the measured
 results.
 
-| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) | Release 2.0 (run 26) |
+| Target | Limit | Release 1.0 | Run | Release 1.1 (run 20) | Release 2.0 (runs 27 and 30) |
 |---|---|---|---|---|---|
 | Setup at the slow corner, every mode | slack >= 0 | +0.566 ns (sign-off command, extracted, 5% OCV) | 12 | +0.566 ns | +0.608 ns |
 | Hold at the fast corner, every mode | slack >= 0 | +0.079 ns (sign-off command) | 12 | +0.082 ns | +0.098 ns |
 | core_clk insertion from its pad | <= 3.5 ns | 3.271 ns | 12, clock script | 3.273 ns | 2.597 ns (2.427 ns at the first tree) |
 | core_clk skew | <= 0.6 ns | 0.380 ns | 12, clock script | 0.381 ns | 0.437 ns |
 | Modem transmit registers' clock branch | <= 1.2 ns | 0.823 to 0.910 ns | 12, clock script | 0.823 to 0.910 ns | 0.837 to 0.929 ns |
-| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass | 0 markers (main and extra rules, density) with the new fill; 4 density markers in run 23; 24 LVS items pass |
+| Die | 2,399 um square at most for release 2.0 (5,755,201 um2) | 2,364 um | 12 | 2,364 um | 2,399 um, frozen; the 52% rule gives 2,399 um for the frozen netlist |
+| DRC, LVS | no marker, every pin matched | 0 markers (main and extra rules), 21 LVS items pass | 12 | 0 markers (main and extra rules), 21 LVS items pass | 0 markers (main and extra rules, density), 24 LVS items pass |
 | Global-route overflow, router markers, antenna violations | 0 | 0, 0, 0 (run 8: 81 tracks of overflow) | 12 | no global route of its own (ECO); 0 router markers, 0 antenna violations | 0, 0, 0 |
 | Slew, capacitance, fanout | within limits | met; `spi_miso` at its 8 pF board load | 12 | met | met |
 | Clock-domain crossings | every crossing listed and structured | 11 of 11 items | 12 | 11 of 11 items | 11 of 11 items |
@@ -69,30 +69,33 @@ results.
 | Containers carried | 9 to 12 | 9 (built with 9) | runs/containers.rst | 9 | 12 (built with 12) |
 | Instances | about 31,000 | 38,413 synthesized cells with buffers, 47,180 placed after the tree and repair | 12 | 38,626 synthesized cells, 47,796 placed | 47,095 synthesized cells, 58,397 placed |
 | Utilization | at most the placement density, 62% | 56.0% | 12 | 56.2% | 60.3% |
-| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 | 93.7 mW | 102.3 mW with the pads |
+| Power at the workload's steady state | reported | 93.5 mW with the pads (slow corner, `func`), over the eight steady frames of `+test=workload` | 12 | 93.7 mW | 102.3 mW with the pads; own script: core 53.23 mW, pads 60.07 mW |
 | Static IR drop at 1.25 x peak | <= 2% per rail | VDD 1.683%, VSS 1.078% at 1.25 x 44.28 mW (core, steady workload); sign-off 0.62% at 1.0 x (limit 1.6%) | 12 | VDD 1.685%, VSS 1.080% at 1.25 x peak; sign-off 0.62% | VDD 1.258%, VSS 0.952% at 1.25 x 53.23 mW; sign-off 0.60% |
-| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 | within 50% everywhere | within 50% everywhere |
-| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 | within 50% on all 732 trunk nets | within 50% on all 607 trunk nets |
+| Supply current density at 1.25 x peak | <= 50% of LEF DC limit | within 50% everywhere; 50% would be reached at 2.60 x the analysed load | 12 | within 50% everywhere | worst 18.4% (Metal1); 50% at 2.72 x the analysed load |
+| Clock trunk mean current | <= 50% of LEF DC limit | within 50% on all 732 trunk nets | 12 | within 50% on all 732 trunk nets | within 50% on all 607 trunk nets, worst 17.9% |
 | Scan | 16 chains, balanced, flushed | 16 chains of 471 to 474 flops shift 0011 whole | 12, scan shift simulation | 16 chains of 472 to 475 flops shift 0011 whole | 16 chains of 573 to 575 flops, spare flops included |
 | No unknown control output after reset | none | 1,255 RTL registers and 7,565 netlist flops known from 100 ns | 12, four-state | 1,275 RTL registers and 7,585 netlist flops known from 100 ns | 1,542 RTL registers and 9,182 netlist flops known from 100 ns |
 | MBIST finds a failing SRAM | its FAIL bit alone | a stuck cell in a 512x32 and in a 256x32 sets that SRAM's bit alone | 12, mbist-fault | as release 1.0 | as release 1.0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control | 27 of 30 (90%); 18 of 20 in control (25 of 30 in run 23, before the better test) |
-| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 | 98.8% lines, 97.3% branches | 99.1% lines, 97.7% branches |
-| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it | **55.8 s** by the command's count, with the other releases' sign-off beside it; 53 s in run 23 (R28, not met) |
-| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff | 9 of 9 views agree | 9 of 9 views agree |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check | **SIGNOFF OPEN**, 29 passed, record open (run 23: FAIL on mutants, drc, record) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%); 16 of 20 in control | 12 | 26 of 30 (87%); 17 of 20 in control | 27 of 30 (90%); 18 of 20 in control (run 30) |
+| Line and branch coverage | >= 90% | 98.6% lines, 96.9% branches | 12 | 98.8% lines, 97.3% branches | 99.2% lines, 97.9% branches (run 30) |
+| Bench runs together | under 40 s | 15.65 ms simulated in four runs; the sign-off command counted under 40 s in run 13 and 29.7 s on a quiet machine, and **41 s in run 12**, with the machine loaded | 12, 13, runs/bench_gaps.rst | seven runs: 35.8 s and 36.9 s by the command's count with no other run, **47 s in run 20**, with release 1.0's sign-off beside it | **134.3 s** by the command's count with no other run on the machine (run 28), 28.4 ms simulated at about 210 us a second; not met (R28, R37) |
+| Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout, power reports | 9 of 9 views agree with the die's 68 signal ports and size; the pad table with the plan's pad order | 12, handoff | 9 of 9 views agree | 13 of 13 views agree with the die's ports and outline (pad table and power reports included); spare cell table of 63 groups |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`make signoff` and `--release`) | 12, 13 | SIGNOFF PASS, 31 checks with the frozen check | **SIGNOFF PASS**, 30 checks (`make signoff`, run 30, and `--release`, run 29); run 27 recorded its figures |
 
 The power figures rest on the workload's activity, simulated without cell
 delays, so glitch power is left out; the IR and EM reports give the load
-at which their limits would be reached. Release 1.0's four bench runs take 30 s
-together by the sign-off command's count on a quiet machine and over 40 s
-with the machine loaded, since the command runs them side by side. The
-design review lists one gap in the bench that is still open, a mapper
-branch that no run within the specified clock tolerances reaches, and the
-weaknesses of the modem pause check. SRAM figures rest on the kit's
-Liberty views.
+at which their limits would be reached. The bench counts rest on a
+simulator that ran at about 210 us of simulated time a second on the
+machine of runs 27 to 30, against about 500 us on the machine of runs 21
+to 26. The design review lists the gaps in the bench that are still open,
+among them a mapper branch that no run within the specified clock
+tolerances reaches, and two faults of release 2.0's frozen RTL whose
+failing cases are kept outside the sign-off runs. SRAM figures rest on
+the kit's Liberty views.
 
 ## Release 1.0
+
+![Routed srm_chip, release 1.0: pad ring, SRAM rows north and south, routed core between them](doc/images/srm_chip_routed.png)
 
 | Item | |
 |---|---|
@@ -189,34 +192,46 @@ releases 1.0 and 1.1 build as before. At twelve a long receive pause sends
 60 M, and release 1.1 lost counts (design review, finding R27). Release
 2.0 gathers each container's slips in a pending count that one update
 adds in one go (interface specification, section 10.3). The layout is new:
-a 2,399 um die set by a core at 52%, supply straps at a 120 um pitch for
-the 53.2 mW core, a `core_clk` trunk to a root at the core's centre with a
-branch for each store cluster, and 63 groups of spare cells for a later
-metal-only change (the plan, section 12).
-
-![Routed srm_chip, release 2.0: twelve containers on a 2,399 um die](doc/images/srm_chip_2_0_routed.png)
+a 2,399 um die set by a core at 52% and then frozen, supply straps at a
+120 um pitch for the 53.2 mW core, a `core_clk` trunk to a root at the
+core's centre with a branch for each store cluster, and 63 groups of spare
+cells for later metal-only changes (the plan, section 12).
 
 | Item | |
 |---|---|
-| Version | 2.0, first pass, not signed off |
+| Version | 2.0 |
+| Commit | 56c07e5 |
+| Signed off | the sealed, filled GDS of `srm_chip` built from that commit with `CONTAINERS = 12`: SIGNOFF PASS with signoff/srm_chip12.toml in `make signoff` (run 30) and with `--release` (run 29), every own check and its test passing; its figures recorded by run 27 |
 | RTL | frozen from commit be97d52 (the plan, section 12.6) |
-| Size | 44,846 cells at the first synthesis of release 1.1's RTL at twelve (run 21); 47,095 with the counter change |
-| First pass | runs 22 and 23 on commit 0976709: SIGNOFF FAIL, 27 checks passed; mutants (25 of 30), DRC (three fill density rules) and record failed; every own check and its test passed |
-| Since | a received-justification case on container 10 (27 of 30 and 18 of 20, run 24) and denser fill (run 25) |
-| Run 26 | `make signoff` on commit 2d38d79: SIGNOFF OPEN, 29 checks passed, record open; every own check and its test passed |
-| Open | signoff/pending: record, until the closure run records release 2.0's figures |
+| Outline | die fixed at 2,399 um by the layout settings; the outline script reports the 52% rule's die for each netlist and stops the build when the frozen core is the smaller (review, finding R32) |
+| Bench cases since the first pass | profile lowering at twelve, 12 to 9, 6 and 2 slots and 9 to 2 (R34); receive slips over each soft reset (R33); the frame with two J1 bytes in both directions (R35); the mapper's lead as a rule measured at 66 frame lengths and slot counts (R36) |
+| Hand-off | `make r20-handoff`: the views of release 1.0's list into build/release_2_0/handoff, each held to the routed die's ports and outline, and the spare cell table (doc/srm_chip_2_0_spare_cells.rst); doc/integration.rst gives release 2.0's figures beside release 1.1's |
+| Open | none in signoff/pending |
 
 Left outside the sign-off, and written down where named:
 
-- The bench takes over its 40 s: 55.8 s by the sign-off command's count
-  in run 26 and 50 to 68 s in other runs, each with other work beside it. Its
-  five runs simulate 25.5 ms, and the chip's own logic takes about 95% of
-  the time. Folding seven runs into five and moving counter reads saved
-  1.4 ms (design review, finding R28 and weaknesses).
-- The counters' pending counts are not tested at their limit or across a
-  soft reset, and the queue's margin rests on an analysis and the model.
-- The mapper's lead is measured for every slot count at the top
-  profile's frame length only.
+- Two faults of the frozen RTL, found by the new cases, are not mended
+  (the plan, section 12.6). After a pointer taken on three agreeing
+  frames of which the third holds two J1 bytes, the drop bus sends one
+  AIS-P frame of that container (R35), and a DP_RESET that begins on the
+  edge that pushes a receive slip byte loses that slip's count (R33). Both
+  are held for the first metal-only change on the spare cells. Their
+  cases stay in the bench outside the sign-off runs, and `make
+  r20-misses` runs them and fails if one of them passes.
+- The bench takes 134.3 s by the sign-off command's count with no other
+  run on the machine (run 28), against 40 s. Its five runs simulate
+  28.4 ms, and the chip's own logic takes about 95% of the time. Folding
+  seven runs into five and moving counter reads saved 1.4 ms (design
+  review, findings R28 and R37).
+- No input within the specification drives a receive pending count to
+  its limit of 15, so a wrong limit and a lost-count flag that a pending
+  count never sets pass the bench (R33). The queue's margin rests on an
+  analysis and the model.
+- The frame with two J1 bytes is reached in the transmit direction only
+  through the phase that the last pause of the txpause run sets.
+- The mapper's prediction for slot pointer 764 after a positive
+  justification is still reached by no run, as for release 1.0.
+- No metal-only change has yet been made with the spare cells.
 - The power figures leave out glitch power, as for release 1.0.
 
 ## Using it
@@ -228,9 +243,9 @@ synthesis, layout, simulation and equivalence tools named in tools/
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench` on releases 1.0 and 1.1, `--only lock,design,bench,coverage,mutants` on release 2.0, and beside them release 2.0's layout flow through placement with its checks and the equivalence proof, and `signoff run --early` on its placed layout (5 of 5 steps passed in 11 minutes in a dry run of 54dee77 on a clean clone with an empty HOME) |
+| `make ci` | The test command: `signoff run --only lock,design,bench` on each of the three releases, and beside them release 2.0's layout flow through placement with its checks, the equivalence proof and the frozen outline's test, and `signoff run --early` on its placed layout (5 of 5 steps passed in 5 minutes in a dry run of 2d54c71 on a clean clone with an empty HOME) |
 | `make signoff` | Release 1.0's whole layout, release 1.1's ECO on it and release 2.0's layout, the sign-off command in every mode and corner for each with its own configuration, then the own checks below and their tests on bad inputs for each; summary of all three in build/signoff/summary.rpt. `RELEASES="2.0"` picks some of them |
-| `make r20-TARGET` | Any target below on release 2.0 (`make r20-final`, `make r20-scan-sim`), in build/flow12 and build/release_2_0 |
+| `make r20-TARGET` | Any target below on release 2.0 (`make r20-final`, `make r20-scan-sim`, `make r20-handoff`), in build/flow12 and build/release_2_0; also `make r20-spare-cells` (the spare cell table and its check), `make r20-outline-test` and `make r20-misses` (the two cases that release 2.0's RTL fails) |
 | `make eco` | Release 1.1: the patch in eco/ on a copy of the RTL and bench, the changed logic as an ECO on release 1.0's routed layout, to its sealed, filled GDS in build/flow/results/ihp-sg13g2/srm_chip/eco |
 | `make sim` | Every bench run on the RTL |
 | `make cases` | Case files in tests/cases from the reference model in model/ |
@@ -262,4 +277,7 @@ synthesis, layout, simulation and equivalence tools named in tools/
   them.
 - runs/release_2_0.rst: release 2.0's first synthesis, layout and
   sign-off runs, with the worst path of each mode.
+- runs/release_2_0_closure.rst: release 2.0's closure, its sign-off
+  record, the bench's count and the release run; runs/signoff.csv holds
+  release 2.0's figures (`srm_chip12`) from run 27.
 - signoff/pending: what is not met yet, with its figure.
