@@ -45,9 +45,8 @@ help:
 # Continuous integration
 # ================================================================
 
-# Lock, design and bench of each release. The RTL and bench of every
-# release are frozen, so their coverage and mutants run in make signoff
-# only.
+# Lock, design and bench of each release, and coverage and mutants of
+# release 2.0, whose RTL and bench still change
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
 	  -j $(CI_JOBS) --out build/signoff/ci-function
@@ -57,7 +56,7 @@ ci-eco-function: eco-src
 	  -j $(CI_JOBS) --out build/signoff/ci-eco-function
 
 ci-r20-function: r20-src
-	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench \
+	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/ci-r20-function
 
 # Release 2.0's flow through placement, its checks, the proof of the

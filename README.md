@@ -243,7 +243,7 @@ synthesis, layout, simulation and equivalence tools named in tools/
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench` on each of the three releases, and beside them release 2.0's layout flow through placement with its checks, the equivalence proof and the frozen outline's test, and `signoff run --early` on its placed layout (5 of 5 steps passed in 5 minutes in a dry run of 2d54c71 on a clean clone with an empty HOME) |
+| `make ci` | The test command: `signoff run --only lock,design,bench` on each of the three releases, with coverage and mutants on release 2.0, and beside them release 2.0's layout flow through placement with its checks, the equivalence proof and the frozen outline's test, and `signoff run --early` on its placed layout |
 | `make signoff` | Release 1.0's whole layout, release 1.1's ECO on it and release 2.0's layout, the sign-off command in every mode and corner for each with its own configuration, then the own checks below and their tests on bad inputs for each; summary of all three in build/signoff/summary.rpt. `RELEASES="2.0"` picks some of them |
 | `make r20-TARGET` | Any target below on release 2.0 (`make r20-final`, `make r20-scan-sim`, `make r20-handoff`), in build/flow12 and build/release_2_0; also `make r20-spare-cells` (the spare cell table and its check), `make r20-outline-test` and `make r20-misses` (the two cases that release 2.0's RTL fails) |
 | `make eco` | Release 1.1: the patch in eco/ on a copy of the RTL and bench, the changed logic as an ECO on release 1.0's routed layout, to its sealed, filled GDS in build/flow/results/ihp-sg13g2/srm_chip/eco |
