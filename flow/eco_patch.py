@@ -6,7 +6,7 @@
 
 Usage: eco_patch.py --liberty LIB [--liberty LIB ...] --old OLD.v --new NEW.v
                     --layout LAYOUT.v --edits EDITS.tcl --report REPORT.rpt
-                    [--words N] [--max-fanout N] [--buffer CELL]
+                    [--words N] [--max-fanout N] [--buffer CELL] [--spare PATTERN ...]
 
 Every net of the three netlists is simulated on the same random patterns,
 with the register outputs, macro and pad outputs and clock gates as free
@@ -832,6 +832,8 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--buffer", default="sg13g2_buf_2")
     parser.add_argument("--changed", help="file of registers to take as changed, a name pattern a line")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of the layout's spare cells, which no netlist holds")
     args = parser.parse_args()
     args.changed_list = []
     if args.changed:
@@ -875,6 +877,7 @@ def main():
         if key not in {k for k, _ in old_changed}:
             old_changed.append((key, reason))
     report = []
+    removed = [name for name in removed if not any(fnmatch.fnmatchcase(name, spare) for spare in args.spare)]
     if removed:
         raise SystemExit(f"eco_patch: the new netlist lacks {len(removed)} layout cells, first {removed[0]}")
     if sorted(changed) != sorted(old_changed) or added != old_added:
