@@ -14,6 +14,7 @@ include scripts/power/power.mk
 include eco/eco.mk
 include flow/eco.mk
 include release_2_0/release.mk
+include flow/eco12.mk
 
 SIGNOFF_CONFIG := signoff/srm_chip.toml
 ECO_SIGNOFF_CONFIG := signoff/srm_chip_eco.toml
@@ -37,6 +38,7 @@ help:
 	@echo "make handoff       GDS, LEF, netlist, SPEF, Liberty, pinout and power views of the die"
 	@echo "make eco           release 1.1: the patched RTL as an ECO on 1.0's routed layout, to its GDS"
 	@echo "make r20-TARGET    TARGET on release 2.0, twelve containers (r20-place, r20-final, r20-sim)"
+	@echo "make r21-eco       trial of release 2.1: its patch as an ECO on 2.0's routed layout, to its GDS"
 	@echo "make signoff       releases 1.0, 1.1 and 2.0 from scratch, the sign-off command and the own checks"
 	@echo "                   (RELEASES=\"2.0\" picks some of them)"
 	@echo "make ci            the checks that every landing runs"

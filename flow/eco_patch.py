@@ -14,7 +14,10 @@ inputs matched by instance name. An input pin of a register, macro, pad
 or clock gate whose net differs between the new netlist and the layout
 is a changed endpoint; a register of the new netlist that the layout
 lacks is a new one. The old netlist must differ from the new one at
-exactly the same endpoints, or the layout is not the old netlist's.
+exactly the same endpoints, or the layout is not the old netlist's. A
+register of the layout that the new netlist lacks stays where it is,
+unused: the endpoints that read it change, and its own cone and scan
+link are left as they are.
 
 Each changed endpoint takes the cone of its new net. The cone stops at
 register, macro and pad outputs, and at a net that equals a layout net
@@ -878,8 +881,8 @@ def main():
             old_changed.append((key, reason))
     report = []
     removed = [name for name in removed if not any(fnmatch.fnmatchcase(name, spare) for spare in args.spare)]
-    if removed:
-        raise SystemExit(f"eco_patch: the new netlist lacks {len(removed)} layout cells, first {removed[0]}")
+    if sorted(removed) != sorted(old_removed):
+        raise SystemExit("eco_patch: the new netlist lacks other registers of the layout than of the old netlist")
     if sorted(changed) != sorted(old_changed) or added != old_added:
         only_layout = sorted(set(changed) - set(old_changed))
         only_old = sorted(set(old_changed) - set(changed))
@@ -903,6 +906,7 @@ def main():
     report.append(f"patterns            {patterns}")
     report.append(f"rounds              {rounds}")
     report.append(f"new registers       {len(added)}")
+    report.append(f"unused registers    {len(removed)}")
     report.append(f"changed endpoints   {len(changed)}")
     report.append(f"listed endpoints    {len(listed)}")
     report.append(f"copied gates        {len(patch.gates)}")
@@ -915,6 +919,9 @@ def main():
     report.append("")
     report.append("new registers")
     for name in sorted(added):
+        report.append(f"  {name}")
+    report.append("unused registers")
+    for name in removed:
         report.append(f"  {name}")
     report.append("changed endpoints")
     for key, reason in changed:
