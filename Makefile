@@ -12,14 +12,11 @@ include tests/mbist_fault/mbist_fault.mk
 include scripts/dft/dft.mk
 include scripts/power/power.mk
 include eco/eco.mk
-include flow/eco.mk
 include release_2_0/release.mk
-include flow/eco12.mk
 
-SIGNOFF_CONFIG := signoff/srm_chip.toml
-ECO_SIGNOFF_CONFIG := signoff/srm_chip_eco.toml
+SIGNOFF_CONFIG     := signoff/srm_chip.toml
 R20_SIGNOFF_CONFIG := signoff/srm_chip12.toml
-CI_FUNCTION    := ci-function ci-eco-function ci-r20-function
+CI_FUNCTION    := ci-r20-function
 CI_LAYOUT      := ci-r20-flow ci-r20-early
 CI_STEPS       := $(CI_FUNCTION) $(CI_LAYOUT)
 CI_JOBS        ?= 8
@@ -36,34 +33,21 @@ help:
 	@echo "make mbist-fault   MBIST over SPI with a stuck-at cell in one SRAM"
 	@echo "make power ir em trunks   power at the workload, IR drop, current density, clock trunks"
 	@echo "make handoff       GDS, LEF, netlist, SPEF, Liberty, pinout and power views of the die"
-	@echo "make eco           release 1.1: the patched RTL as an ECO on 1.0's routed layout, to its GDS"
-	@echo "make r20-TARGET    TARGET on release 2.0, twelve containers (r20-place, r20-final, r20-sim)"
-	@echo "make r21-eco       trial of release 2.1: its patch as an ECO on 2.0's routed layout, to its GDS"
-	@echo "make signoff       releases 1.0, 1.1 and 2.0 from scratch, the sign-off command and the own checks"
-	@echo "                   (RELEASES=\"2.0\" picks some of them)"
+	@echo "make r20-TARGET    TARGET on release 2.1, twelve containers (r20-place, r20-final, r20-sim)"
+	@echo "make signoff       release 2.1 from scratch, the sign-off command and the own checks"
 	@echo "make ci            the checks that every landing runs"
 
 # ================================================================
 # Continuous integration
 # ================================================================
 
-# Lock, design and bench of each release, and coverage and mutants of
-# release 2.0, whose RTL and bench still change
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
-	  -j $(CI_JOBS) --out build/signoff/ci-function
-
-ci-eco-function: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench \
-	  -j $(CI_JOBS) --out build/signoff/ci-eco-function
-
+# Lock, design, bench, coverage and mutants of the twelve-container chip
 ci-r20-function: r20-src
 	signoff run $(R20_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out build/signoff/ci-r20-function
 
-# Release 2.0's flow through placement, its checks, the proof of the
-# placed netlist and the frozen outline's test. Releases 1.0 and 1.1 are
-# frozen: make signoff lays them out again from scratch.
+# The twelve-container flow through placement, its checks, the proof of
+# the placed netlist and the frozen outline's test
 ci-r20-flow: r20-src
 	$(MAKE) --no-print-directory $(R20_VARS) ci-flow outline-test
 
@@ -97,33 +81,29 @@ ci:
 # ================================================================
 # Sign-off
 # ================================================================
-# make signoff builds and signs off release 1.0 from scratch, release
-# 1.1, the ECO on 1.0's routed layout, and release 2.0, the twelve-
-# container chip laid out afresh, each with its own configuration. For
-# each, the command judges the final layout in every mode and corner,
-# and the own checks cover what it does not measure, each followed by
-# its test on a bad input; the worst path of each mode is taken from the
+# make signoff builds release 2.1's layout from scratch and signs it off
+# with the twelve-container configuration.
+# The command judges the final layout in every mode and corner, and the
+# own checks cover what it does not measure, each followed by its test
+# on a bad input; the worst path of each mode is taken from the
 # command's timing reports. Every step runs even when an earlier one
-# fails, and the summary of every release closes the log. RELEASES
-# picks some of them while working.
-# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
-RELEASES        ?= 1.0 1.1 2.0
+# fails, and the summary closes the log. RELEASES="1.0" signs off
+# release 1.0's layout, which the checkout still builds.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+RELEASES        ?= 2.1
 SIGNOFF_RECORD  ?=
 SIGNOFF_SUMMARY := build/signoff/summary.rpt
 OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
 OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
 
-# Release 2.0's clock is also reported at every tree stage, its spare
+# Release 2.1's clock is also reported at every tree stage, its spare
 # cells are tabled for the hand-off, and its frozen outline must stop a
 # netlist that needs a larger core
-OWN_CHECKS_2.0  := $(OWN_CHECKS) clock-report-stages spare-cells
-OWN_TESTS_2.0   := $(OWN_TESTS) outline-test spare-cells-test
+OWN_CHECKS_2.1  := $(OWN_CHECKS) clock-report-stages spare-cells
+OWN_TESTS_2.1   := $(OWN_TESTS) outline-test spare-cells-test
 
-# Releases 1.0 and 1.1 are signed off while release 2.0 is laid out, and
-# release 2.0 after that, so that the machine's cores are shared out
-SIGNOFF_JOBS_1.0 ?= 3
-SIGNOFF_JOBS_1.1 ?= 3
-SIGNOFF_JOBS_2.0 ?= 7
+SIGNOFF_JOBS_1.0 ?= 8
+SIGNOFF_JOBS_2.1 ?= 8
 
 # $(call signoff_release,LABEL,CONFIG,MAKE_VARS): the command, the worst
 # paths and the own checks of one release; build/signoff/LABEL-summary.rpt
@@ -158,31 +138,24 @@ define signoff_release
 	echo $$failed > build/signoff/$(1).failed
 endef
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-summary
+.PHONY: signoff signoff-1.0 signoff-2.1 signoff-summary
 
-# Release 1.0's layout and the ECO on it are built first, one after the
-# other; the sign-off runs then go side by side
+# The releases picked are signed off one after the other
 signoff:
 	@mkdir -p build/signoff
 	@echo "srm_chip sign-off of commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
 	@for release in $(RELEASES); do rm -f build/signoff/$$release.failed build/signoff/$$release-summary.rpt; done
-	-@$(if $(filter 1.0 1.1,$(RELEASES)),$(MAKE) --no-print-directory final picture-final)
-	-@$(if $(filter 1.1,$(RELEASES)),$(MAKE) --no-print-directory eco eco-picture)
-	-@$(MAKE) --no-print-directory -j3 $(addprefix signoff-,$(RELEASES))
+	-@for release in $(RELEASES); do $(MAKE) --no-print-directory signoff-$$release; done
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-1.0: final picture-final
 	$(call signoff_release,1.0,$(SIGNOFF_CONFIG),)
 
-signoff-1.1: eco eco-picture
-	$(call signoff_release,1.1,$(ECO_SIGNOFF_CONFIG),$(ECO_OWN_VARS))
-
-# The layout stages of the flow do not run side by side, so release
-# 2.0's layout is built with one job while the other releases are signed
-# off
-signoff-2.0: r20-src
+# The layout stages of the flow do not run side by side, so the layout
+# is built with one job
+signoff-2.1: r20-src
 	-@$(MAKE) -j1 --no-print-directory $(R20_VARS) final picture-final
-	$(call signoff_release,2.0,$(R20_SIGNOFF_CONFIG),$(R20_OWN_VARS))
+	$(call signoff_release,2.1,$(R20_SIGNOFF_CONFIG),$(R20_OWN_VARS))
 
 # Every release picked must pass; one that did not run counts as failed.
 # The runs write their sections apart, since they go side by side.

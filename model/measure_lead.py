@@ -58,7 +58,7 @@ def sweeps():
 
 def build(jobs, tree):
     """The bench with the probe, from the RTL and bench of the tree that
-    holds release 2.0's sources (make r20-src writes build/release_2_0/src)."""
+    holds the twelve-container sources (make r20-src writes build/release_2_1/src)."""
     design = json.load(open(os.path.join(tree, "design.json")))
     bench = [os.path.join(tree, name) for name in design["bench"]["files"] + [PROBE]]
     rtl = [os.path.join(tree, name) for name in design["files"]]
@@ -145,7 +145,7 @@ def main():
     parser = argparse.ArgumentParser(description="Measure the mapper's lead at each frame length")
     parser.add_argument("--jobs", type=int, default=4, help="simulations side by side")
     parser.add_argument("--reuse", action="store_true", help="analyse the logs of an earlier run")
-    parser.add_argument("--tree", default=os.path.join(ROOT, "build", "release_2_0", "src"),
+    parser.add_argument("--tree", default=os.path.join(ROOT, "build", "release_2_1", "src"),
                         help="release 2.0's RTL, bench and design.json")
     args = parser.parse_args()
 

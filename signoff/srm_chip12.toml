@@ -5,7 +5,7 @@
 # laid out afresh (the plan, section 12).
 
 include = ["signoff/srm_chip12.limits.toml", "signoff/srm_chip_common.toml"]
-design  = "build/release_2_0/design.json"
+design  = "build/release_2_1/design.json"
 
 [files]
 synth = "build/flow12/results/ihp-sg13g2/srm_chip/base/1_2_yosys.v"
