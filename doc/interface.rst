@@ -47,7 +47,7 @@ pins are listed in the table below.
    spi_miso            out    async     SPI data out, driven while ``spi_cs_n`` is low
    irq                 out    core_clk  Interrupt, active high
    rst_n               in     async     Chip reset, active low
-   test_mode           in     static    Scan and MBIST test mode, low in operation
+   test_mode           in     static    Scan test mode, low in operation and during MBIST
    scan_en             in     static    Scan shift enable, low in operation
    ==================  =====  ========  =====================================================
 
@@ -237,7 +237,8 @@ cleared by any word that does not continue it.
 
 Every INVALID word counts e = 7 in every state, and the word that enters
 LOP also counts e = 6. An NDF word equal to A in NORM counts e = 3 and moves
-nothing. An NDF word in LOP changes nothing. In AIS and LOP, words shaped
+nothing. An NDF word in LOP changes neither the state nor A, and clears
+the count of equal NORM or NEW words. In AIS and LOP, words shaped
 like INC or DEC are taken as NEW or INVALID. INC
 and DEC are taken in any frame; the sender's spacing of at least four
 frames is not enforced. A change of A takes effect in the pointer frame
@@ -303,8 +304,9 @@ out as follows:
 A profile must have ``C <= F``, computed for ``n(p)``. A profile whose
 ``F(p)`` is too small for ``n(p)`` slots is sent with no slots. ``F(p)``
 must lie between 16 and 6,250; other values give undefined frames. After a
-reset the mapper uses profile 0 for its first two frames and announces
-profile 0 as their next profile.
+reset the mapper uses profile 0 for its first two frames. The first
+announces profile 0 as its next profile, and the second announces the
+profile sampled at the first word of the first (section 6.3).
 
 6.2 Header
 ----------
@@ -379,7 +381,7 @@ previous frame. The prediction is ``(P - D) mod 765``, where ``P`` and ``D``
 are the previous frame's pointer and data byte count. That is ``P - D`` when
 the previous frame held no J1, ``P + 765 - D`` when it held one, and
 ``P + 1530 - D`` when it held two (pointer 0 with 766 data bytes, where both
-J1 bytes are marked as J1).
+J1 bytes are marked as J1). Frames with pointer 1023 carry the code 0110.
 
 6.5 Justification
 -----------------
@@ -436,8 +438,9 @@ the pins: the transmit frame goes on with the word after the pause, and the
 demapper keeps SYNC, because it counts words and not time. Each store holds
 a ring of 512 byte places for each container, and its fill is the difference
 of its 10-bit write and read counts. A write is never refused, so a byte
-written 512 bytes after one that is still unread takes its place. A read
-returns the byte last written to its place before the read.
+written 512 bytes after one that is still unread takes its place. While the
+store holds an unread byte, a read returns the byte last written to its
+place before the read.
 
 A container's store is marked overrun when a byte is written onto a place
 that is still unread since the container was last centred. The mark is
@@ -445,6 +448,12 @@ cleared when the container is centred (sections 6.6 and 9.3) and by
 DP_RESET. It restarts a running container in the same way as a fill beyond
 the slip limit, whatever the 10-bit fill shows, so every pause that
 overruns a store has the same outcome, however long it lasts.
+
+A read of a transmit store that holds no unread byte gives 0x00 and leaves
+the read where it is, so the slot's later bytes in that frame come late by
+one place for each such read. The first such read counts a transmit store
+slip, unless the slot is already due to restart, and the slot restarts at
+its next slot overhead.
 
 While ``mdm_tx_en`` is low the mapper stops, and the add side goes on
 writing every carried container's transmit store at 765 bytes per 125 us
