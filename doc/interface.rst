@@ -75,9 +75,9 @@ qualified by a synchronized toggle, or a two-flop synchronizer.
 synchronously in each domain. Three soft resets are bits of the CONTROL
 register: TEL_RESET (telecom domain), MDM_RESET (modem domain) and DP_RESET
 (the core datapath). The SPI register file, the interrupt logic, the MBIST
-controller and the drop bus frame counter of the pointer generator are reset
-only by ``rst_n``. A soft reset bit holds its domain in reset for as long as
-it is set.
+controller, the drop bus frame counter of the pointer generator and the J1
+trace indexes are reset only by ``rst_n``. A soft reset bit holds its
+domain in reset for as long as it is set.
 
 Each FIFO and toggle pair is reset, at both ends, whenever either domain
 with an end in it is in reset. The request crosses into the other domain
@@ -226,7 +226,8 @@ cleared by any word that does not continue it.
    NORM    three NEW with the same P              NORM    A = P, count
    NORM    eighth consecutive INVALID or NEW      LOP     count
            without three equal
-   NORM    eighth consecutive NDF                 LOP     count
+   NORM    eighth consecutive NDF                 LOP     count only the LOP entry (e = 6),
+                                                          A is not moved
    NORM    third consecutive AIS                  AIS     count
    AIS     NDF                                    NORM    A = P, count as NDF
    AIS     three NORM or NEW with the same P      NORM    A = P
@@ -256,8 +257,9 @@ container is not in NORM.
 -------------------
 
 B3 is checked as a BIP-8 over all 765 bytes of the previous VC-3. A mismatch
-counts one B3 block error. The check is skipped for the first VC-3 after
-the container enters NORM or A changes by NDF or three NEW. The J1 byte of
+counts one B3 block error. The B3 byte that follows the first J1 after the
+container enters NORM, or after A changes by NDF or three NEW, is not
+checked. The B3 byte after it is checked. The J1 byte of
 each VC-3 in NORM is written to the add J1 trace of its container (section
 10.3).
 
@@ -399,10 +401,12 @@ whatever its fill (section 7.3).
 
 A slot restarts when its container enters the carried set, when its add
 side returns to NORM, when its store restarts it (section 5), and on a
-slip. The mapper sends pointer 1023 until the store holds at least 256
-bytes written since the restart, among them a J1. It then sets the fill to
-256 and sends the true pointer with the new data code. The fill limits of
-section 6.5 apply only to a slot that is not restarting.
+slip. The restart is the first slot overhead of the container that the
+mapper forms after the event. From there the mapper sends pointer 1023
+until the store holds at least 256 bytes written since the restart, among
+them a J1. It then sets the fill to 256 and sends the true pointer with the
+new data code. The fill limits of section 6.5 apply only to a slot that is
+not restarting.
 
 7 Modem interface
 =================
@@ -495,6 +499,9 @@ bytes of the slot in that frame after the pause are the bytes last written
 to the places read. In an overrun store these lie a multiple of 512 bytes
 on in the VC-3 stream from those expected. For most pauses this is the
 frame in which the pause begins, and the restart comes in the next frame.
+Each data byte is read at some time between the decision of its slot
+overhead and its word at the pins. That time is not specified, so a place
+written within it can give the old byte or the new one.
 
 The first slot overheads of frame ``N + 1`` are already decided when the
 modem has taken all but the last few words of frame ``N``. That number of
@@ -633,7 +640,8 @@ counts a CRC error (counter 0xC0); that frame is then taken with the profile
 and slot map that the last good header gave for the frame after it, and a
 second bad header in a row keeps the same values. Three bad
 headers in a row return to HUNT (counter 0xC1, IRQ_STATUS bit 1), and every
-container is dropped.
+container is dropped. The hunt then starts with the last three words of the
+third bad header.
 
 8.2 Slots
 ---------
@@ -716,9 +724,11 @@ pointer 1023, is sent as AIS-P, and so is every container during DP_RESET.
 A container stopped in mid-frame (dropped, restarted, or its pointer turned
 1023) sends 0xFF for the rest of that pointer frame, and AIS-P from the next
 one until its restart completes; a pointer word once begun in H1 is always
-completed in H2. A restarted container whose store already holds the 256
-bytes and a J1 when the next pointer frame begins sends that frame with the
-new pointer and N = 1001, with no AIS-P frame between. The four
+completed in H2. The 0xFF bytes begin on the drop bus within 1 us of the
+word at ``mdm_rx_data`` that carries the slot overhead causing the stop. A
+restarted container whose store already holds the 256 bytes and a J1 when
+the next pointer frame begins sends that frame with the new pointer and
+N = 1001, with no AIS-P frame between. The four
 frame spacing also holds after a new data flag, and the fill limits are not
 applied in the first frame after one, whose latched fill may predate the
 centring. An overrun store restarts its container in that frame too
@@ -800,13 +810,16 @@ with their reset values.
    0x004        MBIST           RW      0x00000000   [0] START (write 1; reads 1 while
                                                      running), [1] DONE, [2] REFUSED,
                                                      [25:16] FAIL, one bit per SRAM
-   0x005        TX_STATUS       RO      --           [2:0] profile of the frame being built,
-                                                     [6:4] its next profile, [27:16] its slot map
+   0x005        TX_STATUS       RO      --           [2:0] profile of the frame that the
+                                                     mapper is forming, which runs up to 18
+                                                     words ahead of the pins, [6:4] its next
+                                                     profile, [27:16] its slot map
    0x006        RX_STATUS       RO      --           [0] in SYNC, [6:4] profile, [27:16] slot map
    0x010+p      PROFILE_p       RW      see text     [12:0] F(p) in words, [19:16] n(p)
    0x020+n      CONTAINER_n     RW      0x00000001   [0] ENABLE, [7:4] PRIORITY (15 highest)
    0x030+n      ADD_STATUS_n    RO      --           [1:0] state (0 NORM, 1 AIS, 2 LOP),
-                                                     [8] carried in the frame being built,
+                                                     [8] carried in the frame that the
+                                                     mapper is forming,
                                                      [15:10] J1 trace index,
                                                      [25:16] accepted pointer A
    0x040+n      DROP_STATUS_n   RO      --           [0] carried, [1] AIS-P, [13:4] latched
@@ -820,10 +833,14 @@ with their reset values.
 
 PROFILE_p resets to F = 6,250 and n = 12 (or the number of containers that
 the chip is built with). CONTAINER_n of a container beyond that number reads
-0 and ignores writes.
+0 and ignores writes. Every write to MBIST clears DONE and REFUSED, and sets
+REFUSED when it writes START while DP_RESET is 0.
 
-A register write reaches the logic within a few core cycles. The mapper and
-demapper read PROFILE and CONTAINER registers once a frame, at the header.
+A register write reaches the logic within a few core cycles. The mapper
+reads PROFILE and CONTAINER when it starts to form a frame's header, after
+the modem has taken the first word of the frame before, and that header
+announces the next frame's profile and carried set from them. The demapper
+reads F(p) when it checks a header.
 
 10.3 Event counters and traces
 ------------------------------
@@ -854,6 +871,12 @@ The codes are given below. Unlisted counters stay 0.
    0xC2    --                                               Radio sync acquisitions
    0xC3    --                                               Radio frames received in SYNC with a good header
    ======  ===============================================  =========================================
+
+A radio frame counts as sent (counter 0xC1) when the mapper has formed its
+last word, up to 18 words before the modem takes it. A slot's justification
+or slip (counters 8 to 10) counts when its slot overhead is formed, except
+the slip of a read of an empty store (section 7.3), which counts at that
+read. A frame cut short by MDM_RESET or DP_RESET is not counted.
 
 The counters of a direction are updated by a read-modify-write pipeline
 on its SRAM, which starts one update every two core cycles (60 M/s).
@@ -914,8 +937,8 @@ that is being written returns it after the write.
 
 MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 up r0) with data 0x00000000 and 0xFFFFFFFF on all ten SRAMs at once at the
-core clock. The 256-word SRAMs are idle above address 255. Writing START
-while DP_RESET is 0 is refused (REFUSED set, nothing run), since the test
+core clock. The 256-word SRAMs are idle above address 255. A START
+written while DP_RESET is 0 runs nothing (section 10.2), since the test
 takes the SRAMs from the datapath. DONE is set at the end, with a FAIL bit
 for each SRAM that read a wrong value, and IRQ_STATUS bit 5 is set. SRAM
 index order is the three add stores, the three drop stores, the add trace,
@@ -957,4 +980,7 @@ resource is given below.
    An event from each source in one cycle       Both are counted
    Counter or trace read during MBIST           Undefined value, nothing cleared
    SPI write to CONTROL during a frame          Takes effect after the 56th bit
+   IRQ_STATUS clear and an event on that bit    An event in the core cycle in which the
+                                                write clears the bit, or later, leaves it
+                                                set. An earlier event is cleared
    ===========================================  ================================================
