@@ -271,10 +271,14 @@ at 256 bytes. A byte reaches the reader a few cycles after it is written,
 and the reader always receives the bytes in the order written. Fill is counted at
 byte level. Each store marks the position of the last J1 written, and the
 reader derives from it the number of VC-3 bytes ahead of the next J1, which
-is 765 bytes after the last one once that has been read. A J1 written at
-any other distance from the previous one (after NDF or a new pointer
-upstream) restarts the container in its store, and the reader then restarts
-the slot (sections 6.6 and 9.3).
+is 765 bytes after the last one once that has been read. A pointer move
+upstream (NDF or three NEW, section 4.3) restarts the container in its
+store, and so does a byte due as the next J1 that is not marked J1, or a J1
+written at any other distance from the previous one. The J1 distance is
+thus never derived from a J1 more than 765 bytes old. The reader then
+restarts the container (sections 6.6 and 9.3). A slot overhead formed
+before an upstream move stands with its pointer, and the first one formed
+after it carries pointer 1023.
 
 6 Radio frame
 =============
@@ -377,13 +381,15 @@ value 1023 means that the container has no valid VC-3 (its add side is in
 AIS or LOP, or its store is restarting): its data bytes are then 0xFF, OH3 is
 0x00 and the justification code is none.
 
-The new data code is 1001 in the first frame after a restart of the slot,
-and in any frame whose pointer differs from the one predicted from the
-previous frame. The prediction is ``(P - D) mod 765``, where ``P`` and ``D``
+The new data code is 1001 in the first frame that carries the true pointer
+after a restart of the slot (section 6.6). Every other frame, pointer 1023
+included, carries 0110. Between restarts each pointer is the one predicted
+from the previous frame, because a J1 move restarts the slot (section 5).
+The prediction is ``(P - D) mod 765``, where ``P`` and ``D``
 are the previous frame's pointer and data byte count. That is ``P - D`` when
 the previous frame held no J1, ``P + 765 - D`` when it held one, and
 ``P + 1530 - D`` when it held two (pointer 0 with 766 data bytes, where both
-J1 bytes are marked as J1). Frames with pointer 1023 carry the code 0110.
+J1 bytes are marked as J1).
 
 6.5 Justification
 -----------------
