@@ -47,7 +47,7 @@ pins are listed in the table below.
    spi_miso            out    async     SPI data out, driven while ``spi_cs_n`` is low
    irq                 out    core_clk  Interrupt, active high
    rst_n               in     async     Chip reset, active low
-   test_mode           in     static    Scan and MBIST test mode, low in operation
+   test_mode           in     static    Scan test mode, low in operation and during MBIST
    scan_en             in     static    Scan shift enable, low in operation
    ==================  =====  ========  =====================================================
 
@@ -75,9 +75,9 @@ qualified by a synchronized toggle, or a two-flop synchronizer.
 synchronously in each domain. Three soft resets are bits of the CONTROL
 register: TEL_RESET (telecom domain), MDM_RESET (modem domain) and DP_RESET
 (the core datapath). The SPI register file, the interrupt logic, the MBIST
-controller and the drop bus frame counter of the pointer generator are reset
-only by ``rst_n``. A soft reset bit holds its domain in reset for as long as
-it is set.
+controller, the drop bus frame counter of the pointer generator and the J1
+trace indexes are reset only by ``rst_n``. A soft reset bit holds its
+domain in reset for as long as it is set.
 
 Each FIFO and toggle pair is reset, at both ends, whenever either domain
 with an end in it is in reset. The request crosses into the other domain
@@ -226,7 +226,8 @@ cleared by any word that does not continue it.
    NORM    three NEW with the same P              NORM    A = P, count
    NORM    eighth consecutive INVALID or NEW      LOP     count
            without three equal
-   NORM    eighth consecutive NDF                 LOP     count
+   NORM    eighth consecutive NDF                 LOP     count only the LOP entry (e = 6),
+                                                          A is not moved
    NORM    third consecutive AIS                  AIS     count
    AIS     NDF                                    NORM    A = P, count as NDF
    AIS     three NORM or NEW with the same P      NORM    A = P
@@ -237,7 +238,8 @@ cleared by any word that does not continue it.
 
 Every INVALID word counts e = 7 in every state, and the word that enters
 LOP also counts e = 6. An NDF word equal to A in NORM counts e = 3 and moves
-nothing. An NDF word in LOP changes nothing. In AIS and LOP, words shaped
+nothing. An NDF word in LOP changes neither the state nor A, and clears
+the count of equal NORM or NEW words. In AIS and LOP, words shaped
 like INC or DEC are taken as NEW or INVALID. INC
 and DEC are taken in any frame; the sender's spacing of at least four
 frames is not enforced. A change of A takes effect in the pointer frame
@@ -255,8 +257,9 @@ container is not in NORM.
 -------------------
 
 B3 is checked as a BIP-8 over all 765 bytes of the previous VC-3. A mismatch
-counts one B3 block error. The check is skipped for the first VC-3 after
-the container enters NORM or A changes by NDF or three NEW. The J1 byte of
+counts one B3 block error. The B3 byte that follows the first J1 after the
+container enters NORM, or after A changes by NDF or three NEW, is not
+checked. The B3 byte after it is checked. The J1 byte of
 each VC-3 in NORM is written to the add J1 trace of its container (section
 10.3).
 
@@ -268,10 +271,14 @@ at 256 bytes. A byte reaches the reader a few cycles after it is written,
 and the reader always receives the bytes in the order written. Fill is counted at
 byte level. Each store marks the position of the last J1 written, and the
 reader derives from it the number of VC-3 bytes ahead of the next J1, which
-is 765 bytes after the last one once that has been read. A J1 written at
-any other distance from the previous one (after NDF or a new pointer
-upstream) restarts the container in its store, and the reader then restarts
-the slot (sections 6.6 and 9.3).
+is 765 bytes after the last one once that has been read. A pointer move
+upstream (NDF or three NEW, section 4.3) restarts the container in its
+store, and so does a byte due as the next J1 that is not marked J1, or a J1
+written at any other distance from the previous one. The J1 distance is
+thus never derived from a J1 more than 765 bytes old. The reader then
+restarts the container (sections 6.6 and 9.3). A slot overhead formed
+before an upstream move stands with its pointer, and the first one formed
+after it carries pointer 1023.
 
 6 Radio frame
 =============
@@ -303,8 +310,9 @@ out as follows:
 A profile must have ``C <= F``, computed for ``n(p)``. A profile whose
 ``F(p)`` is too small for ``n(p)`` slots is sent with no slots. ``F(p)``
 must lie between 16 and 6,250; other values give undefined frames. After a
-reset the mapper uses profile 0 for its first two frames and announces
-profile 0 as their next profile.
+reset the mapper uses profile 0 for its first two frames. The first
+announces profile 0 as its next profile, and the second announces the
+profile sampled at the first word of the first (section 6.3).
 
 6.2 Header
 ----------
@@ -373,9 +381,11 @@ value 1023 means that the container has no valid VC-3 (its add side is in
 AIS or LOP, or its store is restarting): its data bytes are then 0xFF, OH3 is
 0x00 and the justification code is none.
 
-The new data code is 1001 in the first frame after a restart of the slot,
-and in any frame whose pointer differs from the one predicted from the
-previous frame. The prediction is ``(P - D) mod 765``, where ``P`` and ``D``
+The new data code is 1001 in the first frame that carries the true pointer
+after a restart of the slot (section 6.6). Every other frame, pointer 1023
+included, carries 0110. Between restarts each pointer is the one predicted
+from the previous frame, because a J1 move restarts the slot (section 5).
+The prediction is ``(P - D) mod 765``, where ``P`` and ``D``
 are the previous frame's pointer and data byte count. That is ``P - D`` when
 the previous frame held no J1, ``P + 765 - D`` when it held one, and
 ``P + 1530 - D`` when it held two (pointer 0 with 766 data bytes, where both
@@ -397,10 +407,12 @@ whatever its fill (section 7.3).
 
 A slot restarts when its container enters the carried set, when its add
 side returns to NORM, when its store restarts it (section 5), and on a
-slip. The mapper sends pointer 1023 until the store holds at least 256
-bytes written since the restart, among them a J1. It then sets the fill to
-256 and sends the true pointer with the new data code. The fill limits of
-section 6.5 apply only to a slot that is not restarting.
+slip. The restart is the first slot overhead of the container that the
+mapper forms after the event. From there the mapper sends pointer 1023
+until the store holds at least 256 bytes written since the restart, among
+them a J1. It then sets the fill to 256 and sends the true pointer with the
+new data code. The fill limits of section 6.5 apply only to a slot that is
+not restarting.
 
 7 Modem interface
 =================
@@ -436,8 +448,9 @@ the pins: the transmit frame goes on with the word after the pause, and the
 demapper keeps SYNC, because it counts words and not time. Each store holds
 a ring of 512 byte places for each container, and its fill is the difference
 of its 10-bit write and read counts. A write is never refused, so a byte
-written 512 bytes after one that is still unread takes its place. A read
-returns the byte last written to its place before the read.
+written 512 bytes after one that is still unread takes its place. While the
+store holds an unread byte, a read returns the byte last written to its
+place before the read.
 
 A container's store is marked overrun when a byte is written onto a place
 that is still unread since the container was last centred. The mark is
@@ -445,6 +458,12 @@ cleared when the container is centred (sections 6.6 and 9.3) and by
 DP_RESET. It restarts a running container in the same way as a fill beyond
 the slip limit, whatever the 10-bit fill shows, so every pause that
 overruns a store has the same outcome, however long it lasts.
+
+A read of a transmit store that holds no unread byte gives 0x00 and leaves
+the read where it is, so the slot's later bytes in that frame come late by
+one place for each such read. The first such read counts a transmit store
+slip, unless the slot is already due to restart, and the slot restarts at
+its next slot overhead.
 
 While ``mdm_tx_en`` is low the mapper stops, and the add side goes on
 writing every carried container's transmit store at 765 bytes per 125 us
@@ -486,6 +505,9 @@ bytes of the slot in that frame after the pause are the bytes last written
 to the places read. In an overrun store these lie a multiple of 512 bytes
 on in the VC-3 stream from those expected. For most pauses this is the
 frame in which the pause begins, and the restart comes in the next frame.
+Each data byte is read at some time between the decision of its slot
+overhead and its word at the pins. That time is not specified, so a place
+written within it can give the old byte or the new one.
 
 The first slot overheads of frame ``N + 1`` are already decided when the
 modem has taken all but the last few words of frame ``N``. That number of
@@ -624,7 +646,8 @@ counts a CRC error (counter 0xC0); that frame is then taken with the profile
 and slot map that the last good header gave for the frame after it, and a
 second bad header in a row keeps the same values. Three bad
 headers in a row return to HUNT (counter 0xC1, IRQ_STATUS bit 1), and every
-container is dropped.
+container is dropped. The hunt then starts with the last three words of the
+third bad header.
 
 8.2 Slots
 ---------
@@ -707,9 +730,11 @@ pointer 1023, is sent as AIS-P, and so is every container during DP_RESET.
 A container stopped in mid-frame (dropped, restarted, or its pointer turned
 1023) sends 0xFF for the rest of that pointer frame, and AIS-P from the next
 one until its restart completes; a pointer word once begun in H1 is always
-completed in H2. A restarted container whose store already holds the 256
-bytes and a J1 when the next pointer frame begins sends that frame with the
-new pointer and N = 1001, with no AIS-P frame between. The four
+completed in H2. The 0xFF bytes begin on the drop bus within 1 us of the
+word at ``mdm_rx_data`` that carries the slot overhead causing the stop. A
+restarted container whose store already holds the 256 bytes and a J1 when
+the next pointer frame begins sends that frame with the new pointer and
+N = 1001, with no AIS-P frame between. The four
 frame spacing also holds after a new data flag, and the fill limits are not
 applied in the first frame after one, whose latched fill may predate the
 centring. An overrun store restarts its container in that frame too
@@ -791,13 +816,16 @@ with their reset values.
    0x004        MBIST           RW      0x00000000   [0] START (write 1; reads 1 while
                                                      running), [1] DONE, [2] REFUSED,
                                                      [25:16] FAIL, one bit per SRAM
-   0x005        TX_STATUS       RO      --           [2:0] profile of the frame being built,
-                                                     [6:4] its next profile, [27:16] its slot map
+   0x005        TX_STATUS       RO      --           [2:0] profile of the frame that the
+                                                     mapper is forming, which runs up to 18
+                                                     words ahead of the pins, [6:4] its next
+                                                     profile, [27:16] its slot map
    0x006        RX_STATUS       RO      --           [0] in SYNC, [6:4] profile, [27:16] slot map
    0x010+p      PROFILE_p       RW      see text     [12:0] F(p) in words, [19:16] n(p)
    0x020+n      CONTAINER_n     RW      0x00000001   [0] ENABLE, [7:4] PRIORITY (15 highest)
    0x030+n      ADD_STATUS_n    RO      --           [1:0] state (0 NORM, 1 AIS, 2 LOP),
-                                                     [8] carried in the frame being built,
+                                                     [8] carried in the frame that the
+                                                     mapper is forming,
                                                      [15:10] J1 trace index,
                                                      [25:16] accepted pointer A
    0x040+n      DROP_STATUS_n   RO      --           [0] carried, [1] AIS-P, [13:4] latched
@@ -811,10 +839,14 @@ with their reset values.
 
 PROFILE_p resets to F = 6,250 and n = 12 (or the number of containers that
 the chip is built with). CONTAINER_n of a container beyond that number reads
-0 and ignores writes.
+0 and ignores writes. Every write to MBIST clears DONE and REFUSED, and sets
+REFUSED when it writes START while DP_RESET is 0.
 
-A register write reaches the logic within a few core cycles. The mapper and
-demapper read PROFILE and CONTAINER registers once a frame, at the header.
+A register write reaches the logic within a few core cycles. The mapper
+reads PROFILE and CONTAINER when it starts to form a frame's header, after
+the modem has taken the first word of the frame before, and that header
+announces the next frame's profile and carried set from them. The demapper
+reads F(p) when it checks a header.
 
 10.3 Event counters and traces
 ------------------------------
@@ -845,6 +877,12 @@ The codes are given below. Unlisted counters stay 0.
    0xC2    --                                               Radio sync acquisitions
    0xC3    --                                               Radio frames received in SYNC with a good header
    ======  ===============================================  =========================================
+
+A radio frame counts as sent (counter 0xC1) when the mapper has formed its
+last word, up to 18 words before the modem takes it. A slot's justification
+or slip (counters 8 to 10) counts when its slot overhead is formed, except
+the slip of a read of an empty store (section 7.3), which counts at that
+read. A frame cut short by MDM_RESET or DP_RESET is not counted.
 
 The counters of a direction are updated by a read-modify-write pipeline
 on its SRAM, which starts one update every two core cycles (60 M/s).
@@ -905,8 +943,8 @@ that is being written returns it after the write.
 
 MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 up r0) with data 0x00000000 and 0xFFFFFFFF on all ten SRAMs at once at the
-core clock. The 256-word SRAMs are idle above address 255. Writing START
-while DP_RESET is 0 is refused (REFUSED set, nothing run), since the test
+core clock. The 256-word SRAMs are idle above address 255. A START
+written while DP_RESET is 0 runs nothing (section 10.2), since the test
 takes the SRAMs from the datapath. DONE is set at the end, with a FAIL bit
 for each SRAM that read a wrong value, and IRQ_STATUS bit 5 is set. SRAM
 index order is the three add stores, the three drop stores, the add trace,
@@ -948,4 +986,7 @@ resource is given below.
    An event from each source in one cycle       Both are counted
    Counter or trace read during MBIST           Undefined value, nothing cleared
    SPI write to CONTROL during a frame          Takes effect after the 56th bit
+   IRQ_STATUS clear and an event on that bit    An event in the core cycle in which the
+                                                write clears the bit, or later, leaves it
+                                                set. An earlier event is cleared
    ===========================================  ================================================
