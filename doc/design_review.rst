@@ -10,16 +10,21 @@ The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S5) came from a later reading of the plan, and case B1
 from a bench run at another traffic phase. Each finding
-below gives the failing case, its severity, the fix now in the plan or the
-specification, and the test or run that covers it. Severity is high where
-data or test access is lost and medium where a figure or a count is wrong.
-Bench runs are named by their ``+test=`` argument. Findings R17 to R23
-belong to release 1.1, and the runs that cover them are those of its
-bench (the patch in eco/), unless a row says otherwise. Findings R24 to
-R31 came from a review of release 1.1's records and of the plan for the
-twelve-container release 2.0, and their runs are those of release 2.0's
-bench (the patch in release_2_0/). Findings R32 to R37 came from a review
-of release 2.0's first pass, and are covered on release 2.0 too.
+below gives the failing case, its severity, the fix now in the plan, the
+specification or the RTL, and the test or run that covers it. Severity is
+high where data or test access is lost, or where data under a valid
+pointer or a pointer word is wrong, and medium where a figure, a count or
+a status is wrong. Bench runs are named by their ``+test=`` argument.
+Findings R17 to R23 belong to release 1.1, and the runs that cover them
+are those of its bench (the patch in eco/), unless a row says otherwise.
+Findings R24 to R31 came from a review of release 1.1's records and of
+the plan for the twelve-container release 2.0, and R32 to R37 from a
+review of release 2.0's first pass. Their runs are those of the
+twelve-container bench (the patches in release_2_0/). Findings R38 to R47
+came from a reading of release 2.0's RTL against the interface
+specification after its sign-off. Release 2.1 mends them, and each is
+covered by a case of release 2.1's bench (release_2_0/srm_2_1.patch) that
+fails on release 2.0.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -139,7 +144,7 @@ of release 2.0's first pass, and are covered on release 2.0 too.
      - Medium
      - A J1 move early in a drop pointer frame refills the store before the next pointer row. The specification asked both for AIS-P in that frame and for the new pointer as soon as the store holds 256 bytes and a J1.
      - Section 9.3 settled: the refilled restart sends its pointer with N = 1001 at once, and AIS-P comes first only while the restart is incomplete.
-     - pointer (container 2 restarted 35 us into a drop pointer frame with J1 720, 0, 534 and 535 bytes into its slot; at 534 and 535 the store refills just before and just after the setup engine reads it)
+     - pointer (container 2 restarted 35 us into a drop pointer frame with J1 720, 534 and 535 bytes into its slot; at 534 and 535 the store refills just before and just after the setup engine reads it)
    * - R17
      - High
      - A transmit pause that adds 768 bytes or more to a store wraps its 10-bit fill. Pauses of about 131 to 204 us lose 1,024 bytes of a slot with no slip counted, and longer ones alias the fill into the justification range, so a slot carries bytes from the wrong place under a valid pointer with no alarm at either end.
@@ -223,8 +228,8 @@ of release 2.0's first pass, and are covered on release 2.0 too.
    * - R33
      - Medium
      - The receive slip gathering was tested only in its ordinary case, so a wrong pending limit, a lost-count flag that never sets and a soft reset that clears the pending counts passed the bench.
-     - The regress run puts MDM_RESET, TEL_RESET and DP_RESET between receive slips and their read, at twelve containers with pending counts in use, and compares every count exactly. The limit of 15 is out of reach: one container gains at most one slip every 12 core cycles, since the pointer generator's byte places cycle through the twelve, while the counter's scan returns to it within 48 cycles even with the queue never empty and a register read at every visit, so at most 5 slips gather. The model's counter gives a worst pending count of 2 for a 200 us pause at twelve and 5 with the queue loaded beyond its specified load.
-     - regress: two more receive pauses after the R27 case, the first cut by MDM_RESET (506 slips, 38 to 45 a container), the second by TEL_RESET and then DP_RESET (3,751 slips, 309 to 317 a container), each DROP_COUNT ``16n + 11`` exact and IRQ_STATUS bit 6 clear. Six mutants, pending counts or the whole drop counter cleared by each soft reset, each fail the case. The limit at 14 and bit 6 never set by a pending count survive, and are listed with the weaknesses below
+     - The regress run puts MDM_RESET, TEL_RESET and DP_RESET between receive slips and their read, at twelve containers with pending counts in use, and compares every count exactly. The limit of 15 is out of reach: one container gains at most one slip every 12 core cycles, since the pointer generator's byte places cycle through the twelve, while the counter's scan returns to it within 48 cycles even with the queue never empty and a register read at every visit, so at most 5 slips gather. The model's counter gives a worst pending count of 2 for a 200 us pause at twelve and 5 with the queue loaded beyond its specified load. With DP_RESET among the last slip bytes of a row, the case found an RTL fault (R42). The pointer generator's event register was reset by DP_RESET while its skid buffer and the drop FIFO ran on, so a slip pushed on the reset's first edge went out uncounted. Release 2.1 resets that register and the update stage's H1 event flag with the drop frame (``frame_rst_n``), as interface specification sections 7.3 and 10.3 require.
+     - regress: two more receive pauses after the R27 case, the first cut by MDM_RESET (506 slips, 38 to 45 a container), the second by TEL_RESET and then a DP_RESET that begins among the last slip bytes of row 0 (3,751 slips, 309 to 317 a container), each DROP_COUNT ``16n + 11`` exact and IRQ_STATUS bit 6 clear. That DP_RESET position now runs by default, and release 2.0 fails it (container 11 reads 316, 317 expected, at 4,139.9 us). Six mutants, pending counts or the whole drop counter cleared by each soft reset, each failed the case when its DP_RESET still came 4 bytes later, past the last slip. The limit at 14 and bit 6 never set by a pending count survive, and are listed with the weaknesses below
    * - R34
      - Medium
      - Dropping containers at twelve with no hit to the kept ones was shown by a directed case outside the bench, and the committed pause cases only add slots, so the chip's headline function at twelve was not in the regression that sign-off and the mutants run.
@@ -233,8 +238,8 @@ of release 2.0's first pass, and are covered on release 2.0 too.
    * - R35
      - Low
      - The bench's pointer prediction lacked the ``P + 1530 - D`` case of interface specification section 6.4 (a frame holding two J1 bytes), and no committed run reached it, so a wrong new data code in that frame passed.
-     - The bench predicts all three cases, the radio checker expects J1 at the first and the last data byte of such a frame, and the model's prediction has the case too. The transmit pause run and the pointer run each reach the frame.
-     - txpause: the last case's pause of 10,363 words brings container 8 back at pointer 1, a 250-word pause lifts the stores to about 287 bytes, and radio frame 35 carries pointer 0 with 766 data bytes (6,682.4 us) and frame 36 pointer 764 with the normal code; the run fails if the frame is not reached. pointer: the far end's second slot after its restart is such a frame, and container 2's pointer mismatch count must stay 0. Three mutants of the mapper's and the demapper's two-J1 handling each fail. The case found an RTL fault on the receive side, listed as a miss (plan, section 12.6)
+     - The bench predicts all three cases, the radio checker expects J1 at the first and the last data byte of such a frame, and the model's prediction has the case too. The pointer run's case found an RTL fault (R41). A taken pointer's restart passed three registers of the pointer generator, reached the receive store after the J1 in OH3 and cleared it, so the store counted its refill from the second J1. Release 2.1 sends the demapper's restart to the receive store in the cycle that it arrives, for every take and restore, without the register that used to issue it (interface specification, section 9.3).
+     - pointer: two bit errors hide the far end's new data code, so container 2's pointer is taken after three agreeing frames, the third with a negative justification and pointer 0 with two J1 bytes. The next drop pointer row must carry the new pointer with N = 1001, the next slot must match the predicted 764, and the mismatch count must be exactly 2. The case now runs by default in place of the restart with J1 first, and release 2.0 fails it (no N = 1001 at 1,793.3 us). txpause reached the frame in the transmit direction on release 2.0 only (below). Three mutants of the mapper's and the demapper's two-J1 handling each failed release 2.0's bench
    * - R36
      - Low
      - The mapper's lead was measured for every slot count at the top profile's frame length only, so the restart frame of a pause at a lower profile rested on an estimate.
@@ -246,6 +251,56 @@ of release 2.0's first pass, and are covered on release 2.0 too.
      - The twelve-container bench stayed over the command's 40 s after three attempts, but each figure was taken with other runs beside it, so the size of the miss was not known.
      - The new cases of R33 to R35 joined existing runs and share their lock-ins, adding 2.9 ms of simulated time, and the bench was measured by the sign-off command's count with no other run on the machine. Not met: 134.3 s, against 40 s.
      - run 28, ``signoff run signoff/srm_chip12.toml --only bench`` alone on the machine: the five runs took 37.2 s (workload, 7.9 ms simulated), 11.9 s (pointer, 2.6 ms), 32.5 s (radio, 6.9 ms), 20.3 s (regress, 4.1 ms) and 32.4 s (txpause, 6.8 ms), at 205 to 215 us of simulated time a second
+   * - R38
+     - Medium
+     - Negative justifications from the far end make the generator decrement container 1 every four frames. The drop bus steps 537, 536, 535, 534, but DROP_STATUS_1 read 80 us after the row that carries the inverted D bits for 534 gives 535, and keeps it until the next frame's setup.
+     - The outgoing pointer steps as each container's H2 leaves the select stage with inverted bits, and the setup engine writes it only for a new data pointer (interface specification, sections 9.2 and 10.2).
+     - generator (``add_clk`` held low 6 us so that every container decrements, then DROP_STATUS_n [25:16] of each read against the pointer on the drop bus; fails on release 2.0 in every container)
+   * - R39
+     - High
+     - An NDF moves container 2's A from 150 to 747. Until the moved J1 is stored, the slot still sends pointer 91 with code 0110, which names the store byte 765 after the old J1, a byte of the new alignment. On container 5 (A from 116 to 611) more than 1,024 bytes follow the old J1, the 10-bit J1 distance wraps, and the slot sends pointer 34 with code 1001, which the far end takes at once.
+     - The pointer interpreter reports every move of A by NDF or three NEW, and the mapper restarts the slot at its next overhead. The store also restarts a container whose byte due as the next J1 is not marked J1, so the J1 distance never comes from a J1 more than 765 bytes back (interface specification, sections 5 and 6.4).
+     - slot (NDF moves of container 2 from 350 to 747, of container 5 from 40 to 747 past 1,024 bytes, and of container 8 from 500 to 100, each frame checked byte by byte against the add bus; fails on release 2.0 with pointers 112 and 67 that name no J1)
+   * - R40
+     - High
+     - Ten containers return to the carried set after four frames of a two-slot profile, and in the frame where their restarts complete the modem holds ``mdm_tx_en`` low after the header and before their slot overheads. After 30 us container 10's new pointer frame leaves the fill at 437 to 445, after 45 us the store overruns under the new pointer, and after 450 us the new pointer is 867.
+     - A waiting slot's store is centred in every cycle up to the one that reads its fill and J1 distance for its own slot overhead, and the slot starts through the same decision as a running one (J1 distance 0 to 764, fill limits, overrun mark). The primed path is removed (interface specification, sections 6.6 and 7.3).
+     - slot (containers 2 to 11 out for one frame of a two-slot profile and back, three times, with pauses of 30, 45 and 450 us after word 2 of the frame of their return, and the fill at each overhead checked from the add bus; fails on release 2.0 with fills of 443 to 446, bytes from 512 places on and pointers 883 and 944). Every run now also requires pointers of 0 to 764, and code 0110 with pointer 1023
+   * - R41
+     - High
+     - Two bit errors hide the far end's new data code, and the demapper takes container 2's pointer after three agreeing frames, the third with pointer 0 and two J1 bytes. The store holds 256 bytes and a J1 some 46 us before the next drop pointer row, yet that row sends one more AIS-P frame, and the new pointer comes a frame later.
+     - See R35.
+     - pointer (see R35; fails on release 2.0)
+   * - R42
+     - Medium
+     - A receive pause empties the stores, and DP_RESET is written while slip bytes go out. A DP_RESET that begins on the edge that pushes a slip byte sends the 0x00 byte and loses its count: container 11 sends 317 slip bytes and DROP_COUNT 0x2BB reads 316.
+     - See R33.
+     - regress (see R33; fails on release 2.0)
+   * - R43
+     - High
+     - A received slot overhead with OH0 0x92 and OH1 0xFD (code 1001 with pointer 765, a bit error, since 765 is never sent) stops a running drop container in mid-frame and restarts it. After pointer 1023 it brings a new pointer a frame before three agreeing frames allow it.
+     - The demapper's range check is pointer 764 or less, and it gates both the take on a new data code and the count of agreeing frames (interface specification, section 8.2).
+     - rules (container 8 at pointer 300 receives pointer 765 with code 1001 while running and after pointer 1023; fails on release 2.0 with a restart, and with a new data flag at pointer 243 before the third agreeing frame)
+   * - R44
+     - High
+     - Drop container 8 is restored while its reads stand still, and its 10-bit fill reads 1,023 at the sync word before the centring of its restart. In the first frame after its new data flag the setup engine reads the latched fill in the cycle that the next latch (265) is taken, gets the old 1,023 and takes it for an overrun, so the container turns AIS-P and counts a receive store slip.
+     - The receive store's overrun mark goes to the pointer generator as a bit of its own, read at the decision, and the latched fill is no longer ORed with it (interface specification, sections 7.3 and 9.3).
+     - rules (container 8 brought from the pins to a latched fill of exactly 1,023 before its centring, then a 250-word modem pause so that the next decision reads the old latch; fails on release 2.0 with AIS-P and one slip on seeds 1 to 5)
+   * - R45
+     - High
+     - A new data code restarts container 7, and its slot overhead reaches ``mdm_rx_data`` 0.29 us before the container's drop pointer row. The pointer frame runs on under the old pointer with more than 90 bytes of the restarted store, a misframed VC-3 under a valid pointer, and the next pointer can name a byte off the J1.
+     - The H1 write-back no longer revives a container that a restart or stop cleared after its H1 was selected (the run flag also takes the plan flag), and H2 still completes the word that H1 began (interface specification, section 9.3).
+     - generator (restarts of containers 6, 7 and 8 swept in 5 ns steps across H1 of the drop pointer row in four frames; the rest of each pointer frame must be 0xFF, then AIS-P or N = 1001 and a lock on the right VC-3; fails on release 2.0 with some 780 bytes other than 0xFF)
+   * - R46
+     - Medium
+     - With DP_RESET set and START written, an MBIST read whose command ends 42.695 us after the START write's last bit returns 0x00000000, neither START nor DONE.
+     - The controller's running flag is held through the done pulse, so START reads 1 until DONE is set (interface specification, sections 10.2 and 11).
+     - rules (17 reads in steps of half a core cycle across the end of a test, each with START or DONE and both seen; fails on release 2.0 at 42.695 and 42.699 us)
+   * - R47
+     - High
+     - A CONTROL write that sets DP_RESET with its 56th rising ``spi_sck`` edge 0.24 us before container 0's drop pointer row makes the container send H1 0x69 and then H2 0xFF, a word that a downstream interpreter takes as one NEW or INVALID pointer.
+     - The registers that form H2 (the sent flag, the outgoing pointer and justification, and the H1 write-back enable) are reset with the drop frame, not with DP_RESET, while the run and plan flags stay with the datapath, so H2 completes the word and AIS-P follows from the next row (interface specification, sections 2.2 and 9.3).
+     - generator (DP_RESET landing between H1 and H2 of every container, every pointer word all ones or complete and AIS-P after it; fails on release 2.0 with 11 or 12 broken words on seeds 1 to 5)
 
 The bench itself was reworked for speed in commit 3dc923d, and the rework
 brought the following gaps to light. All but the last are closed.
@@ -338,7 +393,9 @@ Release 2.0's bench leaves these weaknesses, found while writing it:
   clocks. Before those cases the bench counted 50 to 56 s on the machine
   of runs 23 to 26, which ran the simulator at about 500 us a second. Folding the runs
   saved 1.1 ms and moving counter reads 0.26 ms. The cases of R33 to R35
-  added 2.9 ms. Nothing further was found that keeps every check.
+  added 2.9 ms. Nothing further was found that keeps every check. Release
+  2.1 adds the rules, slot and generator runs (the slot run alone
+  simulates 4.65 ms), so its bench runs longer still.
 * Changing from twelve slots to two within one transmit pause run gave
   radio checker errors in containers 2 to 11 and a slot-map error 385 us
   after the profile change. The cause is the bench: the next pause case
@@ -363,51 +420,65 @@ Release 2.0's bench leaves these weaknesses, found while writing it:
   mutants at 14 and at bit 6 were run and survive; 16 and 31 were not
   run. The 32-entry queue's margin rests on an analysis of the event
   bursts and on the model (24 entries at most).
-* DP_RESET can lose one receive store slip while its 0x00 byte is still
-  sent. The pointer generator's event register is reset by DP_RESET,
-  while its skid buffer and the drop FIFO are not, so a DP_RESET that
-  begins at the edge on which a slip byte is pushed sends the byte and
-  drops its count. That breaks the count of one for each byte of section
-  7.3. The regress run with ``+dp_lead_bytes=20`` aims DP_RESET 4 bytes
-  earlier and shows it on the frozen RTL (container 11 reads 316, 317
-  expected, at 4,139.9 us). It stays outside the sign-off runs as a
-  listed miss, and ``make r20-misses`` runs it (plan, section 12.6). The
-  sign-off run's DP_RESET is aimed past that edge, a few pushes after the
-  last data byte of row 0; about 8 core cycles later the pending counts
-  have drained, and the case would no longer catch a DP_RESET that clears
-  them. The mend is to reset that register with the core reset, as its
-  skid buffer is.
 * A 0x00 byte that matches the VC-3 history is taken as data by the
   soft-reset cases' slip count, so a store that empties where the
   history holds 0x00 would make the expected count one low, about once in
   256 for each container. The committed seed passes.
 * The frame of interface specification section 6.4 that holds two J1
-  bytes (pointer 0 with 766 data bytes) is reached in the transmit
-  direction only through the phase that the last pause of the txpause
-  run sets. Its length of 10,363 words brings container 8 back at
-  pointer 1, and a 250-word pause then gives the negative justifications.
-  A phase 0.1 to 0.4 us later brings the slot back at pointer 764, and
-  the run then fails, since the case needs a slot at pointer 8 or less.
-  The pointer run reaches the same frame in the receive direction, in the
-  far end's second slot after its restart with J1 first.
-* When the demapper takes a pointer after three agreeing frames and the
-  third has pointer 0 with two J1 bytes, the drop bus sends an AIS-P
-  frame before the new pointer, although the store held 256 bytes and a
-  J1 46 us before the pointer row. The store restart passes three
-  registers of the pointer generator and so reaches the receive store
-  after the J1 in OH3 is written, and the store then counts its refill
-  from the second J1. A copy of the RTL whose demapper writes the store
-  three core cycles later passes the case. The pointer run
-  with ``+two_j1_take=1`` shows it at 1,792.4 us, and the case stays
-  outside the sign-off runs because the frozen RTL fails it. A new data
-  code with a justification would do the same, but section 6.6 gives
-  none in the first frame after a restart.
+  bytes (pointer 0 with 766 data bytes) is reached in the receive
+  direction by the pointer run, as the third frame of the pointer taken
+  after three agreeing frames (R35). In the transmit direction the
+  txpause run's last case needs a slot at pointer 8 or less after the
+  run's last pause, and then walks it down with negative justifications.
+  On release 2.0 the pause of 10,363 words brought container 8 back at
+  pointer 1. Release 2.1 centres a returning slot at its own overhead
+  (R40), so the slots come back with a fill of 256 and a smallest
+  pointer of 57, and the txpause run fails without reaching the frame.
+  The failure is a listed miss, and no case of release 2.1 is sure to
+  reach the frame in the transmit direction.
 * The R27 case uses one pause length and start phase. The loop-back
   pause still counts container 4 only.
 * The radio cases run only at 20 ppm since the store cases joined them.
 * With a fault planted in the MDM_RESET case, the later receive pause of
   the regress run reported a container stopped in mid-frame. It never
   appears in a run without the fault, and its cause was not found.
+
+The cases of release 2.1 leave these weaknesses:
+
+* The DROP_STATUS case of the generator run (R38) reads the pointer
+  after decrements only. Increments and both wraps go through the same
+  step in the RTL, but no case reads the register after them.
+* The slot run moves pointers by NDF only (R39). A move by three NEW
+  takes the same restart in the RTL, and no case makes one. Slot
+  overheads formed before a move keep their pointer, which can name a
+  byte written after the move, as section 5 allows, so the exact check
+  does not judge J1 in those frames for bytes put on the add bus after
+  the move. Frames whose decision and last data byte span a modem pause
+  are left out of the exact check too (R40).
+* The DP_RESET of the regress run (R33, R42) lands on the edge that
+  pushes a slip, and so catches the fault, on about 65% of the edges
+  where it can fall. On release 2.0 the case fails with seeds 1, 3 and
+  5, the committed seed among them, and passes with seeds 2 and 4.
+* The stale-fill case of the rules run (R44) rests on constants measured
+  on this bench: the modem starts at drop byte 2807, so that each radio
+  sync word comes some 4 us ahead of the generator's decision for
+  container 8, one frame of pointer 1023 leaves a latched fill of 258,
+  and a 250-word pause moves the next sync word past the next decision.
+  A change of the demapper's or the generator's timing needs them
+  measured again. The case checks its own setup (DROP_STATUS_8 must show
+  AIS-P and a latched fill of 1,023 before the decision, and the
+  decision's lead over the sync word must lie within the pause), so it
+  then fails rather than passing without the fault.
+* The restart sweep of the generator run (R45) is aimed at a window
+  measured on this RTL's latencies, 305 to 288 ns ahead of the drop
+  pointer row and two core cycles wide. On seeds 1 to 5 between two and
+  eight of its twelve restarts fell inside it. Its DP_RESET case (R47) is
+  likewise aimed 100 ns ahead of row 3, with some 150 ns to spare on
+  either side of the gap between H1 and H2. A change of latency on the
+  receive or drop path needs both aimed again. The sweep fails when it
+  sees no word begun or no AIS-P word. The reset case fails when the
+  reset comes ahead of every H1 or after the payload has begun, but
+  would pass without the fault if it fell among the H3 bytes.
 
 The mutant check itself varies from run to run in one place. The lost
 reset of MBIST's ``check_value`` pipeline (mutant 14) changes nothing, as
