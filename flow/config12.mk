@@ -32,6 +32,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRM_FLOW)/spare_cells.tcl
 # core_clk trunk and branches, ahead of the placed views
 export POST_DETAIL_PLACE_TCL         = $(SRM_FLOW)/clock_trunk.tcl
 
+# Every repair of the design aims 20% under the slew and capacitance
+# limits. A detailed route can run longer than the estimate that the
+# last repair saw: in release 2.1's first layouts one 290 um net reached
+# 2.78 ns against the limit of 2.51 ns, and one SRAM output net 85 fF
+# against 64 fF.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ================================================================
 # Clock tree and repair
 # ================================================================

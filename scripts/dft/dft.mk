@@ -214,7 +214,7 @@ DFT_DEF          ?= $(DFT_FLOW)/results/ihp-sg13g2/srm_chip/base/6_final.def
 DFT_SPARE_PLACED ?= $(DFT_FLOW)/reports/ihp-sg13g2/srm_chip/base/spare_cells.rpt
 SPARE_TABLE      ?= $(DFT_SPARE)/srm_chip_spare_cells.rst
 SPARE_COPY       ?=
-SPARE_RELEASE    ?= 2.0
+SPARE_RELEASE    ?= 2.1
 
 SPARE_CHECK = python3 $(DFT_DIR)/spare_table.py --release $(SPARE_RELEASE)
 
