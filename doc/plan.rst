@@ -363,8 +363,8 @@ patched copy, so no file that releases 1.0 and 1.1 are built from changes
 and their netlists, layouts and figures stay as they were. Its layout is
 the flow's ``RELEASE=2.0`` variant (``flow/config12.mk`` over release 1.0's
 settings), and its sign-off configuration is ``signoff/srm_chip12.toml``
-over the locked twelve-container limits. ``make signoff`` signs off all
-three releases.
+over the locked twelve-container limits. Release 2.1 (section 13) took
+its place.
 
 12.2 Size and outline
 ---------------------
@@ -465,29 +465,66 @@ square die of 2,399 um with a core of 1,678.5 um, set by the 52% rule, and
 the utilization target at twelve is the placement density of 62% (60.3%
 routed). After the freeze an RTL change follows section 10.
 
-Two findings came after the freeze. The first came from the bench case
-for a frame that holds two J1 bytes (review finding R35). When the demapper takes a new
-pointer after three agreeing frames and the third of them has pointer 0
-with two J1 bytes, the drop bus sends one AIS-P frame of that container
-before the new pointer. The store restart passes three registers of the
-pointer generator and reaches the receive store after the J1 in OH3 is
-written, so the store counts its refill from the second J1. The case
-needs the far end's new data code to be lost to bit errors, and it costs
-one frame of one container. It is not mended in release 2.0. An RTL mend
-would need a new synthesis under the frozen outline, which has 306 um2 of
-cells to spare (section 12.2), and with it new layout and sign-off runs.
-The mend is held for the first metal-only change on release 2.0's spare
-cells: the demapper's restart for a taken pointer goes straight to the
-receive store, or the store's writes wait for the pointer generator's
-restart. Neither has been tried on the layout.
+Two findings came after the freeze, from the bench case for a frame that
+holds two J1 bytes (review finding R35) and from the soft-reset cases of
+finding R33. Both are mended in release 2.1 (section 13), with eight more
+faults found by a reading of the RTL against the interface specification.
 
-The second came from the soft-reset cases of finding R33. The pointer
-generator's event register is reset by DP_RESET while its skid buffer and
-the drop FIFO are not, so a DP_RESET that begins on the edge that pushes a
-receive slip byte sends the byte and loses its count. It costs one count
-at a DP_RESET, which software writes before MBIST and at reconfiguration.
-Its mend, resetting that register with the core reset, is held for the
-same metal-only change.
+13 Release 2.1
+==============
 
-Each failing case stays in the bench, outside the sign-off runs, and
-``make r20-misses`` runs them and fails if one of them passes.
+13.1 Scope
+----------
+
+Release 2.1 is release 2.0 with ten faults of its RTL mended, each against
+a rule of the interface specification, and nothing else changed. The
+mends and their bench cases stand in ``release_2_0/srm_2_1.patch``, which
+the build applies after ``srm_2_0.patch`` to release 1.1's patched copy,
+into ``build/release_2_1/src``. The twelve-container targets (``make
+r20-final`` and the rest), ``build/flow12`` and
+``signoff/srm_chip12.toml`` build and judge release 2.1.
+
+.. table:: Faults of release 2.0 mended in release 2.1
+
+   ====  ==========================================================  ==========  =========
+   No.   Fault                                                       Rule        Review
+   ====  ==========================================================  ==========  =========
+   1     DROP_STATUS gave the outgoing pointer a frame late          9.2, 10.2   R38
+   2     After an upstream move the slot pointer named no J1         5, 6.4      R39
+   3     A pause before a restarting slot's overhead moved its fill  6.6, 7.3    R40
+   4     An extra AIS-P frame after a take on a frame with two J1    9.3         R35
+   5     A DP_RESET on a slip push edge lost the slip's count        7.3, 10.3   R33
+   6     A new data code with pointer 765 was taken                  8.2         R43
+   7     A stale latched fill of 1,023 read as an overrun            7.3, 9.3    R44
+   8     A restart just before the drop pointer row was lost         9.3         R45
+   9     The MBIST register read neither START nor DONE              10.2        R46
+   10    A DP_RESET between H1 and H2 broke the pointer word         2.2, 9.3    R47
+   ====  ==========================================================  ==========  =========
+
+Releases 1.0, 1.1 and 2.0 carry these faults, release 1.0 all but the
+seventh, whose cause came with release 1.1's overrun mark. They were
+signed off at commit 56c07e5 (run 30), and the mends are not carried back
+to them: this checkout calls release 2.1 alone signed off.
+
+13.2 Layout
+-----------
+
+An ECO on release 2.0's routed layout was tried first, by the method of
+section 11 (``flow/eco12.mk``). With the whole patch it copied 3,892
+gates for 911 changed register inputs and routed 7,579 nets again. The
+copied cones are placed in free sites without repair, and the worst new
+path missed setup by 2.546 ns at the slow corner. The ECO steps repair
+hold only, so the trial went no further.
+
+The mends remove more logic than they add: 13 registers of the mapper and
+5 of the pointer generator go, and the netlist holds 783,347 um2 of
+standard cells against release 2.0's 788,763 um2. The 52% rule then gives
+a 2,396 um die, within the frozen 2,399 um of section 12.2, so release 2.1
+is laid out afresh in the frozen outline by release 2.0's scripts and
+settings, with its own clock tree, repair and spare cells. Its first two
+layouts each left one net over a limit after detailed routing (2.78 ns of
+slew against 2.51 ns, then an SRAM output at 85 fF against 64 fF), so
+every repair of the twelve-container flow now aims 20% under the slew and
+capacitance limits. The ECO trial's scripts and patch stay in the tree
+outside the build, and run at commit ba37bc7 with a patch of two of the
+mends.
