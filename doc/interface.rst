@@ -122,9 +122,12 @@ reset does on its own is given in the next table.
                 reset the mapper starts a new radio frame.
    DP_RESET     The framer, pointer interpreter, stores, mapper, demapper
                 and the per-container state of the pointer generator are
-                reset. Add bus bytes are ignored and the
-                modem is offered the idle word 0x0000 with ``mdm_tx_sof`` low.
-                The drop bus keeps its frame, with J0 and AIS-P in every AU-3.
+                reset, but for the outgoing pointer (DROP_STATUS_n) and a
+                pointer word begun in H1, which H2 completes. Add bus bytes
+                are ignored and the modem is offered the idle word 0x0000
+                with ``mdm_tx_sof`` low. The drop bus keeps its frame, with
+                J0 and AIS-P in every AU-3 but for the H2 of a pointer word
+                begun before the reset.
                 Counter and trace RAM contents are kept.
    ===========  ==================================================================
 
