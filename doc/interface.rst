@@ -972,24 +972,23 @@ resource is given below.
 
 .. table:: Meeting requests
 
-   ===========================================  ================================================
-   Case                                         Outcome
-   ===========================================  ================================================
-   SPI read of a counter that an event          The read returns the count before or after the
-   increments in the same cycle                 event; the event is never lost
-   Read-and-clear against a pending event       The event is counted once, in this read or the
-                                                next
-   J1 trace read while it is written            The read returns the word after the write
-   Store word read while a byte of it is        The reader gets each byte as written, in order
-   written
-   MBIST start during traffic                   Refused unless DP_RESET is set
-   Profile change while the modem pulls the     The profile sampled at the first-word edge
-   header                                       governs frame N + 2; a change one cycle before
-                                                the edge governs N + 2, one cycle after it N + 3
-   An event from each source in one cycle       Both are counted
-   Counter or trace read during MBIST           Undefined value, nothing cleared
-   SPI write to CONTROL during a frame          Takes effect after the 56th bit
-   IRQ_STATUS clear and an event on that bit    An event in the core cycle in which the
-                                                write clears the bit, or later, leaves it
-                                                set. An earlier event is cleared
-   ===========================================  ================================================
+   ================================================================  ================================================
+   Case                                                              Outcome
+   ================================================================  ================================================
+   SPI read of a counter that an event increments in the same cycle  The read returns the count before or after the
+                                                                     event; the event is never lost
+   Read-and-clear against a pending event                            The event is counted once, in this read or the
+                                                                     next
+   J1 trace read while it is written                                 The read returns the word after the write
+   Store word read while a byte of it is written                     The reader gets each byte as written, in order
+   MBIST start during traffic                                        Refused unless DP_RESET is set
+   Profile change while the modem pulls the header                   The profile sampled at the first-word edge
+                                                                     governs frame N + 2; a change one cycle before
+                                                                     the edge governs N + 2, one cycle after it N + 3
+   An event from each source in one cycle                            Both are counted
+   Counter or trace read during MBIST                                Undefined value, nothing cleared
+   SPI write to CONTROL during a frame                               Takes effect after the 56th bit
+   IRQ_STATUS clear and an event on that bit                         An event in the core cycle in which the
+                                                                     write clears the bit, or later, leaves it
+                                                                     set. An earlier event is cleared
+   ================================================================  ================================================
