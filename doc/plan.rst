@@ -492,8 +492,8 @@ r20-final`` and the rest), ``build/flow12`` and
    1     DROP_STATUS gave the outgoing pointer a frame late          9.2, 10.2   R38
    2     After an upstream move the slot pointer named no J1         5, 6.4      R39
    3     A pause before a restarting slot's overhead moved its fill  6.6, 7.3    R40
-   4     An extra AIS-P frame after a take on a frame with two J1    9.3         R35
-   5     A DP_RESET on a slip push edge lost the slip's count        7.3, 10.3   R33
+   4     An extra AIS-P frame after a take on a frame with two J1    9.3         R35, R41
+   5     A DP_RESET on a slip push edge lost the slip's count        7.3, 10.3   R33, R42
    6     A new data code with pointer 765 was taken                  8.2         R43
    7     A stale latched fill of 1,023 read as an overrun            7.3, 9.3    R44
    8     A restart just before the drop pointer row was lost         9.3         R45
