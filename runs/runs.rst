@@ -48,6 +48,11 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    28   c684148     Bench, 12            --           --         --           --          --        --         release_2_0_closure
    29   2d54c71     signoff --release    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0_closure
    30   56c07e5     make signoff, all    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0_closure
+   31   (trial)     ECO, stopped, 2.1    -2.546       --         --           --          0         46,598     release_2_1
+   32   ba37bc7     ECO, GDS sealed      +0.678       0.000      +0.104       --          0         47,284     release_2_1
+   33   863ad65     GDS, sealed, 2.1     +0.523       0.000      +0.101       0           0         46,598     release_2_1
+   34   (trial)     GDS, sealed, 2.1     +0.462       0.000      +0.096       0           0         46,598     release_2_1
+   35   a003cda     GDS, sealed, 2.1     +0.312 (S)   0.000      +0.040 (S)   0           0         46,598     release_2_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,

@@ -39,17 +39,17 @@ srm_chip12,bench_containers,12
 srm_chip12,bench_payload_mbps,587.52
 srm_chip12,bench_steady_from_ns,716202
 srm_chip12,bench_steady_to_ns,1.75104e+06
-srm_chip12,cell_area_um2,1.02199e+06
+srm_chip12,cell_area_um2,1.00521e+06
 srm_chip12,container_payload_mbps,48.96
 srm_chip12,core_area_um2,2.81797e+06
 srm_chip12,die_area_um2,5.7552e+06
-srm_chip12,excepted_endpoints,19287
+srm_chip12,excepted_endpoints,19265
 srm_chip12,exceptions,24
-srm_chip12,hold_slack_ns,0.097567
+srm_chip12,hold_slack_ns,0.039974
 srm_chip12,max_delays_ns,8
 srm_chip12,period_ns,8.333
-srm_chip12,power_mw,102.253
-srm_chip12,setup_slack_ns,0.608133
-srm_chip12,synth_cells,47095
-srm_chip12,timed_endpoints,85290
-srm_chip12,wire_length_um,3.49726e+06
+srm_chip12,power_mw,101.652
+srm_chip12,setup_slack_ns,0.312484
+srm_chip12,synth_cells,46572
+srm_chip12,timed_endpoints,85135
+srm_chip12,wire_length_um,3.51819e+06
