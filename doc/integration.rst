@@ -9,29 +9,21 @@ Burgee-SRM integration notes
 1 Deliverable
 =============
 
-``srm_chip`` is a complete die with its pad ring, seal ring and fill. Three
-releases are built from one checkout, as listed below. Release 2.0 is the
-twelve-container chip. Releases 1.0 and 1.1 carry nine containers on the
-same pads, and 1.1 is a metal-layer change of 1.0.
+``srm_chip`` is a complete die with its pad ring, seal ring and fill.
+Release 2.1 is the chip: twelve containers on a 2,399 um die, with the
+views below made by ``make r20-handoff`` in build/release_2_1/handoff.
+Releases 1.0 and 1.1 (nine containers on a 2,364 um die) and 2.0 (release
+2.1's die and pads) were handed off from commit 56c07e5, and carry the
+faults that release 2.1 mends.
 
-.. table:: Releases and their hand-off folders
-
-   =======  ==========  ========  ====================  =========================
-   Release  Containers  Die (um)  Views made by         Folder
-   =======  ==========  ========  ====================  =========================
-   1.0      9           2,364     ``make handoff``      build/handoff
-   1.1      9           2,364     ``make signoff``      build/eco/handoff
-   2.0      12          2,399     ``make r20-handoff``  build/release_2_0/handoff
-   =======  ==========  ========  ====================  =========================
-
-Each release's views, listed below, are built from its routed layout.
+The views, listed below, are built from the routed layout.
 The hand-off check holds every view to the routed DEF: each names the die
 and every one of its 68 signal ports with their directions, a view that
 has a size gives the die's, every bond pad of the pad table and every
 point of the IR report lies on the die, and each power report names the
 routed DEF that it was made from. None of the views is committed, except
-the copies of the pad tables in section 2 and of release 2.0's spare cell
-table in section 9.
+the copies of the pad table in section 2 and of the spare cell table in
+section 9.
 
 .. table:: Hand-off views
 
@@ -50,7 +42,7 @@ table in section 9.
    IR drop          srm_chip_ir.rpt                                scripts/power/ir.tcl
    Current density  srm_chip_em.rpt                                scripts/power/em.tcl
    Clock trunks     srm_chip_trunks.rpt                            scripts/power/trunks.tcl
-   Spare cells      srm_chip_spare_cells.rst (release 2.0)         scripts/dft/spare_table.py on the routed layout
+   Spare cells      srm_chip_spare_cells.rst                       scripts/dft/spare_table.py on the routed layout
    ===============  =============================================  ===============================================
 
 The kit gives one set of extraction rules (the flow's IHP_rcx_patterns.rules),
@@ -70,26 +62,17 @@ they hold whatever board load is applied.
 2 Pinout
 ========
 
-The die is square with 84 pads, 21 a side, in the same order in every
-release. Pads are numbered clockwise in the top view, from pad 1 at the
-west end of the north side. Coordinates are bond pad centres, with the
-origin at the lower left corner of the die, so they differ between the
-2,364 um die of releases 1.0 and 1.1 and the 2,399 um die of release 2.0.
-``make pinout`` writes the table from the routed layout and ``make
-pinout-doc`` copies it here (``make r20-pinout-doc`` for release 2.0).
-``make pinout-check`` holds it to the pad ring in section 7.2 of the
-design plan and to the pin plan of the floorplan check, and fails when
-the committed copy differs from the layout's table.
+The die is square with 84 pads, 21 a side. Pads are numbered clockwise in
+the top view, from pad 1 at the west end of the north side. Coordinates
+are bond pad centres, with the origin at the lower left corner of the die.
+The pads and their order are those of every earlier release, and their
+coordinates those of release 2.0. ``make r20-pinout`` writes the table
+from the routed layout and ``make r20-pinout-doc`` copies it here. ``make
+r20-pinout-check`` holds it to the pad ring in section 7.2 of the design
+plan and to the pin plan of the floorplan check, and fails when the
+committed copy differs from the layout's table.
 
-2.1 Releases 1.0 and 1.1
-------------------------
-
-.. include:: srm_chip_pinout.rst
-
-2.2 Release 2.0
----------------
-
-.. include:: srm_chip_2_0_pinout.rst
+.. include:: srm_chip_2_1_pinout.rst
 
 3 Board
 =======
@@ -127,24 +110,23 @@ synchronizer. The clocks are listed below.
    mdm_clk   mdm_clk    50 MHz     Asynchronous to the others, shared with the modem
    ========  =========  =========  =================================================
 
-The clock trees of the two chips are listed below, from each release's
-clock report on its routed layout at the slow corner, rising edges at the
-clock pins. Release 2.0 feeds ``core_clk`` from its pad by a trunk to a
-root buffer at the core's centre, with three branches below it. The
-transmit branch is the ``mdm_clk`` tree of the registers that launch the
-modem's transmit outputs.
+The clock trees are listed below, from the clock report on the routed
+layout at the slow corner, rising edges at the clock pins. ``core_clk``
+runs from its pad by a trunk to a root buffer at the core's centre, with
+three branches below it. The transmit branch is the ``mdm_clk`` tree of
+the registers that launch the modem's transmit outputs.
 
-.. table:: Clock insertion and skew (ns)
+.. table:: Clock insertion and skew (ns), run 36
 
-   ===================================  ==============  ==============
-   Figure                               Release 1.1     Release 2.0
-   ===================================  ==============  ==============
-   ``core_clk`` insertion from the pad  3.273           2.597
-   ``core_clk`` skew                    0.381           0.437
-   ``core_clk`` clock pins              6,765           8,362
-   Transmit branch of ``mdm_clk``       0.823 to 0.910  0.837 to 0.929
-   ``add_clk`` (``tel_clk``) tree       1.437 to 1.667  1.386 to 1.475
-   ===================================  ==============  ==============
+   ===================================  ==============
+   Figure                               Release 2.1
+   ===================================  ==============
+   ``core_clk`` insertion from the pad  2.643
+   ``core_clk`` skew                    0.476
+   ``core_clk`` clock pins              8,344
+   Transmit branch of ``mdm_clk``       0.835 to 0.934
+   ``add_clk`` (``tel_clk``) tree       1.387 to 1.456
+   ===================================  ==============
 
 The drop bus changes after each rising edge of ``drop_clk``. The SDC sets
 a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps.
@@ -209,40 +191,34 @@ simulated.
 7 Power
 =======
 
-The power of each chip at its peak is listed below per rail. The peak is
-the testbench's sustained workload run on the routed layout at the slow
-corner (1.08 V, 125 C): every built container carried at the top
-profile, justifications staggered so that one falls in every frame, and
-scrambled payload. Release 2.0 carries twelve containers, which is the
-specification's peak. Releases 1.0 and 1.1 are built with nine, so their
-peak is the nine-container figure. The pads draw from IOVDD and are left
-out of the core grid. The grid reports take the core rails, VDD and VSS at
-1.08 V, at 1.25 times the core's peak.
+The power at the peak is listed below per rail. The peak is the
+testbench's sustained workload run on the routed layout at the slow corner
+(1.08 V, 125 C): all twelve containers carried at the top profile,
+justifications staggered so that one falls in every frame, and scrambled
+payload. The pads draw from IOVDD and are left out of the core grid. The
+grid reports take the core rails, VDD and VSS at 1.08 V, at 1.25 times the
+core's peak.
 
-.. table:: Power and supply figures
+.. table:: Power and supply figures, run 36
 
-   =============================================  =====================  =====================
-   Figure                                         Release 1.1            Release 2.0
-   =============================================  =====================  =====================
-   Core (VDD and VSS), peak (mW)                  44.43                  53.23
-   Pads (IOVDD and IOVSS), at the same run (mW)   60.32                  60.07
-   Chip, core and pads (mW)                       104.75                 113.30
-   Core, 1.25 times peak, analysed (mW)           55.54                  66.54
-   Core current at 1.25 times peak (mA)           51.4                   61.6
-   Static IR drop, VDD and VSS, limit 2% (%)      1.685, 1.080           1.258, 0.952
-   Worst supply item, share of the LEF limit (%)  19.2 (Metal1)          18.4 (Metal1)
-   Clock trunks within 50% of the LEF limit       732 nets, worst 17.5%  607 nets, worst 17.9%
-   =============================================  =====================  =====================
+   =============================================  =====================
+   Figure                                         Release 2.1
+   =============================================  =====================
+   Core (VDD and VSS), peak (mW)                  52.55
+   Pads (IOVDD and IOVSS), at the same run (mW)   60.09
+   Chip, core and pads (mW)                       112.63
+   Core, 1.25 times peak, analysed (mW)           65.69
+   Core current at 1.25 times peak (mA)           60.8
+   Static IR drop, VDD and VSS, limit 2% (%)      1.233, 0.981
+   Worst supply item, share of the LEF limit (%)  15.9 (Metal1)
+   Clock trunks within 50% of the LEF limit       556 nets, worst 17.8%
+   =============================================  =====================
 
 The figures come from the project's own power, IR, current density and
-trunk scripts on each release's routed layout, with the workload's
-activity over its steady window, as run on commit 6dcc5b8 for both
-releases. The sign-off command's own power check,
-with its own pad model, gave 93.7 mW for release 1.1 (run 20) and
-102.3 mW for release 2.0 (run 27) with the pads. The current-density limit of 50% would be
-reached at 2.60 times the analysed load for release 1.1 and at 2.72 times
-for release 2.0. Release 1.1's figures are those of release 1.0's layout
-with the ECO, which left the grid and the pads unchanged.
+trunk scripts on the routed layout, with the workload's activity over its
+steady window. The sign-off command's own power check, with its own pad
+model, gave 101.65 mW with the pads. The current-density limit of 50%
+would be reached at 3.14 times the analysed load.
 
 ``srm_chip_ir.rpt`` gives the static drop of each rail at the cell pins
 against 2% of the supply, with the instances of highest drop.
@@ -260,7 +236,7 @@ for glitches.
 8 Not checked
 =============
 
-The items below were not checked for any of the three releases.
+The items below were not checked.
 
 - The I/O supply (IOVDD, IOVSS) and the pads' own current, including
   simultaneous switching of the 29 driven outputs, were not analysed.
@@ -274,14 +250,15 @@ The items below were not checked for any of the three releases.
 - The pad figures of section 7 come from the pads' Liberty power at the
   board loads of section 3 and the workload's toggle rates. They were not
   set against a model of the board.
-- No metal-only change has yet been made with release 2.0's spare cells,
-  so their reach and the routing room around them are untried.
+- No metal-only change has yet been made with the spare cells, so their
+  reach and the routing room around them are untried.
 
 9 Spare cells
 =============
 
-Release 2.0 is the base of later metal-only changes, so its layout holds
-63 groups of spare cells, 567 cells and 1.0% of the cell area. Each group
+Release 2.1 is the base of later metal-only changes, so its layout holds
+63 groups of spare cells, 567 cells and 1.0% of the cell area, placed by
+release 2.0's script. Each group
 stands on one row beside the registers of a unit. It holds a scan flop
 with reset, a 2-input multiplexer, NAND, NOR, XOR, an inverter, a buffer,
 and the tie cells that hold their inputs, low or high. The gate outputs
@@ -299,4 +276,4 @@ netlist, and fails when a placed spare cell is missing, moved or resized
 on the die, when a flop is on no chain, or when this copy differs from the
 layout's table. ``make r20-spare-cells-doc`` renews the copy.
 
-.. include:: srm_chip_2_0_spare_cells.rst
+.. include:: srm_chip_2_1_spare_cells.rst
