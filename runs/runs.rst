@@ -50,9 +50,10 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    30   56c07e5     make signoff, all    +0.608 (S)   0.000      +0.098 (S)   0           0 (S)     47,095     release_2_0_closure
    31   (trial)     ECO, stopped, 2.1    -2.546       --         --           --          0         46,598     release_2_1
    32   ba37bc7     ECO, GDS sealed      +0.678       0.000      +0.104       --          0         47,284     release_2_1
-   33   863ad65     GDS, sealed, 2.1     +0.523       0.000      +0.101       0           0         46,598     release_2_1
-   34   (trial)     GDS, sealed, 2.1     +0.462       0.000      +0.096       0           0         46,598     release_2_1
-   35   a003cda     GDS, sealed, 2.1     +0.312 (S)   0.000      +0.040 (S)   0           0         46,598     release_2_1
+   33   863ad65     GDS, sealed, 2.1     +0.523       0.000      +0.101       --          0         46,598     release_2_1
+   34   (trial)     GDS, sealed, 2.1     +0.462       0.000      +0.096       --          0         46,598     release_2_1
+   35   a003cda     GDS, sealed, 2.1     +0.312 (S)   0.000      +0.040 (S)   1 track     0         46,598     release_2_1
+   36   9a6dc34     make signoff, 2.1    +0.312 (S)   0.000      +0.040 (S)   1 track     0 (S)     46,572     release_2_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -87,4 +88,11 @@ built its layout again from scratch under the frozen outline and recorded
 its figures with ``--record``, run 28 is the bench alone on a quiet
 machine, run 29 is ``signoff run --release`` on release 2.0's layout and
 bench as committed, and run 30 built and signed off all three releases
-from a clean checkout of the release commit.
+from a clean checkout of the release commit. Runs 31 to 36 are release
+2.1: run 31 took the whole patch of the time as an ECO on release 2.0's
+layout and stopped on its setup check, run 32 is that ECO trial as
+committed with two mends, runs 33 to 35 laid release 2.1 out afresh in
+the frozen outline (run 34 in the working checkout between two commits),
+and run 36 built and signed it off from a clean checkout. Run 31's WNS is
+that of the ECO's worst new path. Runs 31 to 35 count the cells of their
+own synthesized netlist, and the overflow of runs 33 and 34 was not read.
