@@ -479,6 +479,18 @@ The cases of release 2.1 leave these weaknesses:
   sees no word begun or no AIS-P word. The reset case fails when the
   reset comes ahead of every H1 or after the payload has begun, but
   would pass without the fault if it fell among the H3 bytes.
+* A mutant of the pointer generator's H2 flag (its hold path inverted
+  for container 4, survivor of the sign-off run on commit 9a6dc34) shows
+  only when an odd number of core cycles pass between a container's H1
+  write-back and its H2, which no run made. The generator run now holds
+  ``add_clk`` so that the drop side waits 31 to 34 core cycles there, one
+  stall in a frame of decrements, and the drop bus monitor judges every
+  H1 and H2 as one pointer word. A hand-made copy of the mutant fails
+  that run at the first stall. The stall's place was measured on this
+  RTL: six bytes later it no longer falls between H1 and H2, and the case
+  would pass without testing the wait. Container 0 is never stalled
+  there, and the DROP_STATUS check after the stalls has not been seen to
+  fail on its own.
 
 The mutant check itself varies from run to run in one place. The lost
 reset of MBIST's ``check_value`` pipeline (mutant 14) changes nothing, as
