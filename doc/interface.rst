@@ -279,9 +279,13 @@ upstream (NDF or three NEW, section 4.3) restarts the container in its
 store, and so does a byte due as the next J1 that is not marked J1, or a J1
 written at any other distance from the previous one. The J1 distance is
 thus never derived from a J1 more than 765 bytes old. The reader then
-restarts the container (sections 6.6 and 9.3). A slot overhead formed
-before an upstream move stands with its pointer, and the first one formed
-after it carries pointer 1023.
+restarts the container (sections 6.6 and 9.3). A transmit slot whose store
+restarted itself with no upstream move (after an add frame slip) restarts
+only if one of its slot overheads is formed before the store holds 256 bytes
+and a J1 written since that restart. Otherwise that slot overhead carries
+the pointer to the new J1, and the slot's bytes run on. A slot overhead
+formed before an upstream move stands with its pointer, and the first one
+formed after it carries pointer 1023.
 
 6 Radio frame
 =============
@@ -385,10 +389,11 @@ AIS or LOP, or its store is restarting): its data bytes are then 0xFF, OH3 is
 0x00 and the justification code is none.
 
 The new data code is 1001 in the first frame that carries the true pointer
-after a restart of the slot (section 6.6). Every other frame, pointer 1023
-included, carries 0110. Between restarts each pointer is the one predicted
-from the previous frame, because a J1 move restarts the slot (section 5).
-The prediction is ``(P - D) mod 765``, where ``P`` and ``D``
+after a restart of the slot (section 6.6), and in a frame whose pointer
+differs from the one predicted. Every other frame, pointer 1023 included,
+carries 0110. Between restarts a pointer differs from the prediction only
+after a store restart that the slot follows at once (section 5). The
+prediction is ``(P - D) mod 765``, where ``P`` and ``D``
 are the previous frame's pointer and data byte count. That is ``P - D`` when
 the previous frame held no J1, ``P + 765 - D`` when it held one, and
 ``P + 1530 - D`` when it held two (pointer 0 with 766 data bytes, where both
