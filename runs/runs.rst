@@ -57,6 +57,7 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    37   9a6dc34     CI, 2.1              --           --         --           --          --        --         release_2_1
    38   2c9199c     make signoff, 2.1    +0.312 (S)   0.000      +0.040 (S)   1 track     0 (S)     46,572     release_2_1
    39   2c9199c     CI, 2.1              --           --         --           --          --        --         release_2_1
+   40   7aa328f     CI, 2.1              --           --         --           --          --        --         release_2_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -97,7 +98,9 @@ layout and stopped on its setup check, run 32 is that ECO trial as
 committed with two mends, runs 33 to 35 laid release 2.1 out afresh in
 the frozen outline (run 34 in the working checkout between two commits),
 and run 36 built and signed it off from a clean checkout, recording its
-figures. Runs 37 and 39 are CI dry runs, and run 38 signed off the
-release commit from a clean checkout. Run 31's WNS is
+figures. Runs 37, 39 and 40 are CI dry runs, and run 38 signed off the
+release commit from a clean checkout. Run 40 checks a change to the
+interface specification alone (3 of 3 steps passed in 12.2 min); it ran on
+a clone of the same tree before its commit message was reworded. Run 31's WNS is
 that of the ECO's worst new path. Runs 31 to 35 count the cells of their
 own synthesized netlist, and the overflow of runs 33 and 34 was not read.
