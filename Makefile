@@ -93,8 +93,8 @@ ci:
 RELEASES        ?= 2.1
 SIGNOFF_RECORD  ?=
 SIGNOFF_SUMMARY := build/signoff/summary.rpt
-OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check
-OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test
+OWN_CHECKS      := scan-sim four-state four-state-netlist mbist-fault ir em trunks clock-report utilization handoff pinout-check drc-tm2
+OWN_TESTS       := dft-test mbist-fault-test power-test clock-report-test check-floorplan-test utilization-test handoff-test pinout-test drc-tm2-test
 
 # Release 2.1's clock is also reported at every tree stage, its spare
 # cells are tabled for the hand-off, and its frozen outline must stop a

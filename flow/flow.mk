@@ -479,6 +479,47 @@ check-floorplan-test:
 	done
 	@echo "check_floorplan fails the bad placement on each target"
 
+# Rule TM2.bR of the kit on the sealed and filled GDS: 5.0 um beside a
+# TopMetal2 line wider than 5.0 um over a run of more than 50.0 um. The
+# kit's deck, which the sign-off command's DRC runs, checks the rule as
+# a shielded separation and passes two wide lines too close, so
+# scripts/drc_tm2_wide.drc measures it unshielded.
+TM2_RULES := $(KIT_KLAYOUT)/tech/drc/rule_decks/sg13g2_tech_default.json
+TM2_CHECK  = klayout -b -r $(ROOT)/scripts/drc_tm2_wide.drc -rd rules=$(TM2_RULES)
+
+.PHONY: drc-tm2 drc-tm2-test
+
+drc-tm2: $(RESULTS)/6_final.gds
+	@mkdir -p $(REPORTS)
+	$(TM2_CHECK) -rd input=$< -rd topcell=$(TOP) -rd report=$(REPORTS)/drc_tm2.rpt >$(BUILD)/drc_tm2.log 2>&1; \
+	status=$$?; cat $(REPORTS)/drc_tm2.rpt 2>/dev/null || tail -20 $(BUILD)/drc_tm2.log; \
+	[ $$status -eq 0 ] && tail -1 $(REPORTS)/drc_tm2.rpt | grep -q '^PASS TM2.bR 0 markers'
+
+# The check must fail lines of 10 um 4.0 um apart over 100 um and a 3 um
+# line 4.0 um from a 10 um one, and pass lines of 10 um 5.0 um apart,
+# lines of 5.0 um 4.0 um apart, and a run of 50 um; each case is
+# want:gap:width:width:length, drawn by tests/cases/tm2_wide_lines.py
+TM2_CASES := fail:4.0:10:10:100 fail:4.0:10:3:100 pass:5.0:10:10:100 pass:4.0:5:5:100 pass:4.0:10:10:50
+
+drc-tm2-test:
+	@mkdir -p $(REPORTS)/tm2_cases
+	@for case in $(TM2_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  want=$$1; stem=$(REPORTS)/tm2_cases/$$2-$$3-$$4-$$5; \
+	  klayout -b -r $(ROOT)/tests/cases/tm2_wide_lines.py -rd gap=$$2 -rd width_a=$$3 -rd width_b=$$4 \
+	      -rd length=$$5 -rd output=$$stem.gds >$$stem.log 2>&1 || { tail $$stem.log; exit 1; }; \
+	  if $(TM2_CHECK) -rd input=$$stem.gds -rd topcell=tm2_case -rd report=$$stem.rpt >>$$stem.log 2>&1; \
+	  then got=pass; else got=fail; fi; \
+	  verdict=$$(tail -1 $$stem.rpt 2>/dev/null); \
+	  echo "$$case: $$verdict"; \
+	  [ $$got = $$want ] || { echo "drc_tm2_wide.drc gave $$got where $$want was due"; exit 1; }; \
+	  case "$$want $$verdict" in \
+	    "pass PASS TM2.bR 0 markers"*|"fail FAIL TM2.bR 1 markers"*) ;; \
+	    *) echo "drc_tm2_wide.drc ended without its verdict line"; exit 1 ;; \
+	  esac; \
+	done
+	@echo "drc_tm2_wide.drc fails wide TopMetal2 lines 4.0 um from a neighbour over 100 um, and passes those that meet TM2.bR"
+
 # Clock targets of the specification on the routed layout, slow corner.
 # CLOCK_SPEF may name another extraction, such as sign-off's; without
 # it the script extracts the routed wires itself.
