@@ -23,9 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Ring of 10 um on TopMetal1 and TopMetal2: each of the five pads of a
 # rail feeds about 31 mA at 1.25 times the first estimate, under the
 # ring's 75 mA at half the limit even where one pad feeds a side alone.
+# Its two rails stand 5 um apart, as the kit's rule TM2.bR asks beside
+# a TopMetal2 line wider than 5 um over a run of more than 50 um.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
-    -spacings {4.0 4.0} -core_offsets {6.0 6.0} -connect_to_pads
+    -spacings {5.0 5.0} -core_offsets {6.0 6.0} -connect_to_pads
 
 # Metal1 rails along the rows
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
