@@ -10,8 +10,9 @@ Burgee-SRM integration notes
 =============
 
 ``srm_chip`` is a complete die with its pad ring, seal ring and fill.
-Release 2.1 is the chip: twelve containers on a 2,399 um die, with the
-views below made by ``make r20-handoff`` in build/release_2_1/handoff.
+Release 2.1 is the chip, as built from commit ab9da3e: twelve containers
+on a 2,399 um die, with the views below made by ``make r20-handoff`` in
+build/release_2_1/handoff.
 Releases 1.0 and 1.1 (nine containers on a 2,364 um die) and 2.0 (release
 2.1's die and pads) were handed off from commit 56c07e5, and carry the
 faults that release 2.1 mends.
@@ -116,7 +117,7 @@ runs from its pad by a trunk to a root buffer at the core's centre, with
 three branches below it. The transmit branch is the ``mdm_clk`` tree of
 the registers that launch the modem's transmit outputs.
 
-.. table:: Clock insertion and skew (ns), run 36
+.. table:: Clock insertion and skew (ns), run 44
 
    ===================================  ==============
    Figure                               Release 2.1
@@ -199,7 +200,7 @@ payload. The pads draw from IOVDD and are left out of the core grid. The
 grid reports take the core rails, VDD and VSS at 1.08 V, at 1.25 times the
 core's peak.
 
-.. table:: Power and supply figures, run 36
+.. table:: Power and supply figures, run 44
 
    =============================================  =====================
    Figure                                         Release 2.1
@@ -209,7 +210,7 @@ core's peak.
    Chip, core and pads (mW)                       112.63
    Core, 1.25 times peak, analysed (mW)           65.69
    Core current at 1.25 times peak (mA)           60.8
-   Static IR drop, VDD and VSS, limit 2% (%)      1.233, 0.981
+   Static IR drop, VDD and VSS, limit 2% (%)      1.234, 0.981
    Worst supply item, share of the LEF limit (%)  15.9 (Metal1)
    Clock trunks within 50% of the LEF limit       556 nets, worst 17.8%
    =============================================  =====================

@@ -273,8 +273,10 @@ The grid is a TopMetal1 and TopMetal2 core ring tied to the ten core supply
 pads, TopMetal2 horizontal and TopMetal1 vertical straps, Metal5 straps
 across each SRAM's Metal4 supply pins, and Metal1 rails. Each rail joins
 the TopMetal1 straps by a via stack four cuts wide, which leaves Metal2 to
-Metal4 tracks free under the rest of the strap. Signals route up to
-TopMetal1, and TopMetal2 carries supply only. The grid is first sized for
+Metal4 tracks free under the rest of the strap. The ring's rails are
+10 um wide and stand 5 um apart, the space that the kit's rule TM2.bR
+asks beside a TopMetal2 line wider than 5 um over a run of more than
+50 um. Signals route up to TopMetal1, and TopMetal2 carries supply only. The grid is first sized for
 150 mW at 1.2 V (125 mA a rail) and resized from the workload's measured
 power once the first placed run reports it. At 1.25 times the workload's
 peak, static drop stays within 2% per rail (1.6% at the workload itself) and

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------
-.. release_2_1.rst  Runs 31 to 39, release 2.1
+.. release_2_1.rst  Runs 31 to 44, release 2.1
 .. ----------------------------------------------------------------
 
 =====================================
-Runs 31 to 39: release 2.1
+Runs 31 to 44: release 2.1
 =====================================
 
 A reading of release 2.0's RTL against the interface specification, after
@@ -262,3 +262,81 @@ each run passed its three steps in 14.5 minutes, within the 20-minute aim:
 Run 37's mutant check left the H2 flag's mutant as a survivor (18 of 20
 in control), as run 36 did; run 39 caught it.
 
+Runs 41 to 44: the supply ring and rule TM2.bR
+==============================================
+
+Rule TM2.bR of the kit asks 5.0 um beside a TopMetal2 line wider than
+5.0 um over a parallel run of more than 50.0 um. The supply ring's rails
+are 10 um wide, and their TopMetal2 sides run 1,711 um side by side along
+the south and north edges of the core; at 4 um apart they broke the rule.
+The kit's deck, which the sign-off command's DRC runs, checks the rule as
+a separation between TopMetal2 and its wide part, shielded by default, so
+that a wide line shields the wide neighbour that it faces. Its topmetal2
+table passed two 10 um lines 4 um apart over 100 um, and so does the own
+check with its unshielded option taken out. ``make drc-tm2`` runs
+scripts/drc_tm2_wide.drc on the sealed and filled GDS: the same
+separation, unshielded, with the rule's values read from the kit's rule
+table. ``make drc-tm2-test`` draws five cases with
+tests/cases/tm2_wide_lines.py, of which two must fail and three pass:
+
+.. code-block:: text
+
+   fail:4.0:10:10:100: FAIL TM2.bR 1 markers in tm2_case
+   fail:4.0:10:3:100: FAIL TM2.bR 1 markers in tm2_case
+   pass:5.0:10:10:100: PASS TM2.bR 0 markers in tm2_case
+   pass:4.0:5:5:100: PASS TM2.bR 0 markers in tm2_case
+   pass:4.0:10:10:50: PASS TM2.bR 0 markers in tm2_case
+
+Run 41 built release 2.1's layout with the 4 um ring, in a worktree of
+commit de01588 that held the check, and the check found the rule's two
+breaks:
+
+.. code-block:: text
+
+   shapes  2305 TopMetal2 polygons
+   wide    217 wide TopMetal2 polygons
+   marker  TM2.bR at (1199.52, 344.88), box (344.00, 342.88) to (2055.04, 346.88)
+   marker  TM2.bR at (1199.52, 2059.20), box (344.00, 2057.20) to (2055.04, 2061.20)
+   FAIL TM2.bR 2 markers in srm_chip
+
+Commit ab9da3e sets both layers of the ring 5 um apart, which moves the
+outer rail 1 um outward within the 40 um between the pads and the core.
+Run 42 built that layout in the working checkout: ``make drc-tm2`` gave
+``PASS TM2.bR 0 markers`` on the same 2,305 polygons. Its final DEF
+differs from run 41's only in the supply nets (the ring, and the straps and
+rails that reach the outer rail 1 um further); components and signal
+wires are the same, and the flow's own report gave setup +0.578 ns and
+hold +0.076 ns in both.
+
+The kit's deck checks its other rules of space beside wide lines, M1.e,
+M1.f, Mn.e and Mn.f, the same way. A probe on run 42's GDS, a KLayout
+script outside the repository, measured the space between wide parts of
+Metal1 to Metal5 under each of those rules' spaces and runs, and found no
+pair on any of the ten rules; the same probe found the pairs of a drawn
+case on Metal1, Metal2 and Metal5. No check of the project holds those
+four rules.
+
+Run 44, ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of
+commit ab9da3e with an empty HOME, took 62 minutes, with CI dry run 43
+beside it for its first 11. The command passed every check, and every own
+check and its test on a bad input passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2576 s
+         note: not counted: 1046 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  bench        13 of 13 items passed, 516 s
+         note: the runs took 73 s in all; over 40 s makes gatesim and mutants slow
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srm_chip12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   drc-tm2                  PASS PASS TM2.bR 0 markers in srm_chip
+   drc-tm2-test             PASS drc_tm2_wide.drc fails wide TopMetal2 lines 4.0 um from a neighbour over 100 um, and passes those that meet TM2.bR
+   release 2.1: 0 failed
+
+Of the 18 recorded figures only the setup slack moved, from 0.312484 to
+0.312483 ns. The own IR script gave VDD 1.234% and VSS 0.981% at 1.25
+times peak (run 36: 1.233% and 0.981%); current density, clock trunks,
+clock insertion and skew, power and the hand-off views gave run 36's
+figures. The worst paths are in runs/worst_paths_2_1.rst. CI dry run 43,
+on a clean clone of commit ab9da3e with an empty HOME, passed its three
+steps in 10.9 minutes (bench 69 s, mutants 27 of 30 and 19 of 20).

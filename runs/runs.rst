@@ -58,6 +58,10 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    38   2c9199c     make signoff, 2.1    +0.312 (S)   0.000      +0.040 (S)   1 track     0 (S)     46,572     release_2_1
    39   2c9199c     CI, 2.1              --           --         --           --          --        --         release_2_1
    40   7aa328f     CI, 2.1              --           --         --           --          --        --         release_2_1
+   41   (trial)     GDS, sealed, 2.1     +0.578       0.000      +0.076       1 track     2 TM2.bR  46,572     release_2_1
+   42   ab9da3e     GDS, sealed, 2.1     +0.578       0.000      +0.076       1 track     0 TM2.bR  46,572     release_2_1
+   43   ab9da3e     CI, 2.1              --           --         --           --          --        --         release_2_1
+   44   ab9da3e     make signoff, 2.1    +0.312 (S)   0.000      +0.040 (S)   1 track     0 (S)     46,572     release_2_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -101,6 +105,13 @@ and run 36 built and signed it off from a clean checkout, recording its
 figures. Runs 37, 39 and 40 are CI dry runs, and run 38 signed off the
 release commit from a clean checkout. Run 40 checks a change to the
 interface specification alone (3 of 3 steps passed in 12.2 min); it ran on
-a clone of the same tree before its commit message was reworded. Run 31's WNS is
+a clone of the same tree before its commit message was reworded. Runs 41
+to 44 give release 2.1's supply ring 5 um between its rails for rule
+TM2.bR: run 41 built release 2.1's layout with the 4 um ring of commit
+2c9199c and run 42 with the 5 um ring, each in a working checkout and
+judged by the own check ``drc-tm2`` alone (its markers in the DRC column;
+slacks by the flow's own report); run 43 is a CI dry run and run 44 built
+and signed off the ring commit from a clean checkout, recording its
+figures. Run 31's WNS is
 that of the ECO's worst new path. Runs 31 to 35 count the cells of their
 own synthesized netlist, and the overflow of runs 33 and 34 was not read.

@@ -49,7 +49,7 @@ srm_chip12,hold_slack_ns,0.039974
 srm_chip12,max_delays_ns,8
 srm_chip12,period_ns,8.333
 srm_chip12,power_mw,101.652
-srm_chip12,setup_slack_ns,0.312484
+srm_chip12,setup_slack_ns,0.312483
 srm_chip12,synth_cells,46572
 srm_chip12,timed_endpoints,85135
 srm_chip12,wire_length_um,3.51819e+06
