@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------
-.. release_2_1.rst  Runs 31 to 44, release 2.1
+.. release_2_1.rst  Runs 31 to 46, release 2.1
 .. ----------------------------------------------------------------
 
 =====================================
-Runs 31 to 44: release 2.1
+Runs 31 to 46: release 2.1
 =====================================
 
 A reading of release 2.0's RTL against the interface specification, after
@@ -262,7 +262,7 @@ each run passed its three steps in 14.5 minutes, within the 20-minute aim:
 Run 37's mutant check left the H2 flag's mutant as a survivor (18 of 20
 in control), as run 36 did; run 39 caught it.
 
-Runs 41 to 44: the supply ring and rule TM2.bR
+Runs 41 to 46: the supply ring and rule TM2.bR
 ==============================================
 
 Rule TM2.bR of the kit asks 5.0 um beside a TopMetal2 line wider than
@@ -340,3 +340,25 @@ clock insertion and skew, power and the hand-off views gave run 36's
 figures. The worst paths are in runs/worst_paths_2_1.rst. CI dry run 43,
 on a clean clone of commit ab9da3e with an empty HOME, passed its three
 steps in 10.9 minutes (bench 69 s, mutants 27 of 30 and 19 of 20).
+
+Run 45, ``make signoff`` on a clean checkout of commit b950704 with an
+empty HOME, which adds only documents and run records to commit ab9da3e,
+took 68 minutes, with CI dry run 46 beside it for its first 10. The
+layout and the worst paths came out as in run 44 to the last digit, and
+the command passed every check, the record against run 44's figures
+included; every own check and its test passed:
+
+.. code-block:: text
+
+   PASS  bench        13 of 13 items passed, 172 s
+         note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 2196 s
+   PASS  drc          3 of 3 items passed, 2964 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS srm_chip12: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   drc-tm2                  PASS PASS TM2.bR 0 markers in srm_chip
+   release 2.1: 0 failed
+
+The mutant survivors are those of runs 38 and 44 (9, 13, 26 and 97; 27 of
+30 and 19 of 20). CI dry run 46, on a clean clone of commit b950704 with
+an empty HOME, passed its three steps in 10.2 minutes (bench 69 s).

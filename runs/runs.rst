@@ -62,6 +62,8 @@ standard cells, buffers and inverters included, pads and SRAMs excluded.
    42   ab9da3e     GDS, sealed, 2.1     +0.578       0.000      +0.076       1 track     0 TM2.bR  46,572     release_2_1
    43   ab9da3e     CI, 2.1              --           --         --           --          --        --         release_2_1
    44   ab9da3e     make signoff, 2.1    +0.312 (S)   0.000      +0.040 (S)   1 track     0 (S)     46,572     release_2_1
+   45   b950704     make signoff, 2.1    +0.312 (S)   0.000      +0.040 (S)   1 track     0 (S)     46,572     release_2_1
+   46   b950704     CI, 2.1              --           --         --           --          --        --         release_2_1
    ===  ==========  ===================  ===========  =========  ===========  ==========  ========  =========  ===========================
 
 Figures marked (S) are the sign-off command's, with its own extraction,
@@ -112,6 +114,7 @@ TM2.bR: run 41 built release 2.1's layout with the 4 um ring of commit
 judged by the own check ``drc-tm2`` alone (its markers in the DRC column;
 slacks by the flow's own report); run 43 is a CI dry run and run 44 built
 and signed off the ring commit from a clean checkout, recording its
-figures. Run 31's WNS is
+figures; run 45 signed off the next commit of documents and records from
+a clean checkout, with run 46, a CI dry run, beside it. Run 31's WNS is
 that of the ECO's worst new path. Runs 31 to 35 count the cells of their
 own synthesized netlist, and the overflow of runs 33 and 34 was not read.

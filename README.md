@@ -24,9 +24,13 @@ clean checkout of commit ab9da3e with an empty HOME,
 `make signoff SIGNOFF_RECORD=--record` (run 44) built the layout from
 scratch and gave SIGNOFF PASS (29 checks, the figures written to
 runs/signoff.csv rather than compared), with every own check and its test
-on a bad input passing. Commits after ab9da3e change only documents and
-run records. The figures below come from run 44, unless a row names
-another run.
+on a bad input passing. Run 45, `make signoff` on a clean checkout of
+commit b950704, which adds only documents and run records to it, built
+the same layout and gave SIGNOFF PASS (30 checks, record included), with
+every own check and its test passing. Commits after ab9da3e change only
+documents and run records. The figures below come from run 44, whose
+layout run 45 built again to the last digit, unless a row names another
+run.
 
 The layout that commit 2c9199c builds for release 2.1 is no longer called
 signed off: the TopMetal2 rails of its supply ring stand 4 um apart along
@@ -36,8 +40,9 @@ commit ab9da3e's layout; only the supply nets differ.
 
 Releases 1.0 (commit 5e6bedf), 1.1 (e95dd88) and 2.0 (56c07e5) are no
 longer called signed off. Run 30 signed them off at commit 56c07e5, and
-they carry the faults that release 2.1 mends (release 1.0 all but one);
-the mends are not carried back to them. This checkout still builds release
+they carry the faults that release 2.1 mends (release 1.0 all but one),
+and their supply rings the 4 um spacing that breaks rule TM2.bR; the mends
+are not carried back to them. This checkout still builds release
 1.0 (`make final`, and `make signoff RELEASES=1.0`), with the 5 um ring
 spacing, which no run has signed off for release 1.0, and applies release
 2.0's patch on the way to release 2.1. Two ECOs stay in the tree outside
@@ -80,7 +85,7 @@ results.
 | Line and branch coverage | >= 90% | 99.0% lines, 97.8% branches | 44 |
 | Bench runs together | under 40 s | **73 s** by the command's count, beside the CI run 43; not met (R28, R37) | 44 |
 | Hand-off views | GDS, LEF, netlist, SPEF per RC corner, Liberty per corner, pinout, power reports | 13 of 13 views agree with the die's 68 signal ports and outline; spare cell table of 63 groups | 44, handoff |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks with `--record`, every own check and its test passing (`make signoff`, run 44) | 44 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with the record compared, every own check and its test passing (`make signoff`, run 45); run 44 gave 29 with `--record` | 44, 45 |
 
 The power figures rest on the workload's activity, simulated without cell
 delays, so glitch power is left out; the IR and EM reports give the load
@@ -122,7 +127,7 @@ TopMetal2 line wider than 5 um over a run of more than 50 um.
 |---|---|
 | Version | 2.1 |
 | Commit | ab9da3e |
-| Signed off | the sealed, filled GDS of `srm_chip` built from commit ab9da3e: SIGNOFF PASS (29 checks, its figures recorded) with signoff/srm_chip12.toml in `make signoff SIGNOFF_RECORD=--record` (run 44), every own check and its test passing |
+| Signed off | the sealed, filled GDS of `srm_chip` built from commit ab9da3e: SIGNOFF PASS with signoff/srm_chip12.toml in `make signoff`, every own check and its test passing, in run 44 (29 checks, its figures recorded) and in run 45 (30 checks, record included, on commit b950704) |
 | Hand-off | `make r20-handoff`: GDS, LEF abstract, netlist, SPEF at the maximum, nominal and minimum RC corners, Liberty at the slow, typical and fast corners, the pad table (doc/srm_chip_2_1_pinout.rst), the IR, current-density and clock-trunk reports at 1.25 times peak and the spare cell table (doc/srm_chip_2_1_spare_cells.rst) in build/release_2_1/handoff, each held to the routed die's ports and outline; the SDC of each mode in constraints/; doc/integration.rst describes them |
 | Open | none in signoff/pending |
 
@@ -174,7 +179,7 @@ build/flow12 and build/release_2_1.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 2.1, and beside it the layout flow through placement with its checks, the equivalence proof and the frozen outline's test, and `signoff run --early` on the placed layout (3 of 3 steps passed in 10.9 minutes in dry run 43, of commit ab9da3e, on a clean clone with an empty HOME, beside a `make signoff`) |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 2.1, and beside it the layout flow through placement with its checks, the equivalence proof and the frozen outline's test, and `signoff run --early` on the placed layout (3 of 3 steps passed in 10.9 and 10.2 minutes in dry runs 43 and 46, of commits ab9da3e and b950704, on clean clones with an empty HOME, each beside a `make signoff`) |
 | `make signoff` | Release 2.1's whole layout, the sign-off command in every mode and corner, then the own checks below and their tests on bad inputs; summary in build/signoff/summary.rpt. `RELEASES=1.0` signs off release 1.0's layout instead |
 | `make r20-TARGET` | Any target below on release 2.1 (`make r20-final`, `make r20-sim`, `make r20-scan-sim`, `make r20-handoff`); also `make r20-spare-cells` (the spare cell table and its check) and `make r20-outline-test` |
 | `make sim` | Every bench run on release 1.0's RTL (`make r20-sim` on release 2.1's) |
